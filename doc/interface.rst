@@ -1,0 +1,631 @@
+=================================================
+Rhinoceros-DCMP Cluster Interface Specification
+=================================================
+
+1 Design
+========
+
+The cluster ``dcmp_cluster`` decompresses Snappy framing-format streams. Each
+ingress packet on the 512-bit AXI4-Stream ingress is one stream. A chunk
+parser hands every compressed or uncompressed chunk whole to one of eight
+decompression engines (``dcmp_engine``), and the engines' 64-byte beats are
+merged onto the 512-bit AXI4-Stream egress. Every egress beat carries the
+number of its engine in ``m_axis_tid`` and the chunk's sequence number in
+``m_axis_tuser``, and the last beat of a chunk also carries its status. An
+AXI4-Lite slave holds control, status and counters.
+
+This document gives everything that can be seen at the ports and registers of
+both levels. The engine is hardened separately and has its own testbench, so
+its ports and the distribution protocol that drives them are specified here
+as well. Engine e sits in column e mod 4 and row e / 4.
+
+Both streams follow the AXI4-Stream valid and ready handshake, and the
+register slave follows AXI4-Lite. Only the rules that these protocols leave
+to the design are given below.
+
+2 Cluster ports
+===============
+
+The cluster's ports are listed in the following table. Every port belongs to
+one clock, and every output comes straight from a flop.
+
+=================== ===== ===== ========= =====================================================
+port                dir   width clock     description
+=================== ===== ===== ========= =====================================================
+core_clk            in    1               core clock, 937.5 ps
+csr_clk             in    1               register clock, 1,875 ps, edges aligned with core_clk
+core_rst_n          in    1     core_clk  core reset, active low, synchronous
+csr_rst_n           in    1     csr_clk   register reset, active low, synchronous
+s_axis_tdata        in    512   core_clk  byte i in bits 8i+7:8i, byte 0 first in the stream
+s_axis_tkeep        in    64    core_clk  contiguous from bit 0
+s_axis_tlast        in    1     core_clk  last beat of a packet, which ends the stream
+s_axis_tvalid       in    1     core_clk
+s_axis_tready       out   1     core_clk
+m_axis_tdata        out   512   core_clk  byte i in bits 8i+7:8i
+m_axis_tkeep        out   64    core_clk  contiguous from bit 0
+m_axis_tlast        out   1     core_clk  last beat of a chunk
+m_axis_tvalid       out   1     core_clk
+m_axis_tready       in    1     core_clk  reaches only the egress queue's read pointer and count
+m_axis_tid          out   3     core_clk  engine number
+m_axis_tuser        out   19    core_clk  sequence number and status (section 5)
+s_axil_awaddr       in    8     csr_clk   byte address, bits 1:0 ignored
+s_axil_awvalid      in    1     csr_clk
+s_axil_awready      out   1     csr_clk
+s_axil_wdata        in    32    csr_clk
+s_axil_wstrb        in    4     csr_clk   byte lane enables
+s_axil_wvalid       in    1     csr_clk
+s_axil_wready       out   1     csr_clk
+s_axil_bresp        out   2     csr_clk   OKAY (0) or SLVERR (2)
+s_axil_bvalid       out   1     csr_clk
+s_axil_bready       in    1     csr_clk
+s_axil_araddr       in    8     csr_clk   byte address, bits 1:0 ignored
+s_axil_arvalid      in    1     csr_clk
+s_axil_arready      out   1     csr_clk
+s_axil_rdata        out   32    csr_clk
+s_axil_rresp        out   2     csr_clk   OKAY (0) or SLVERR (2)
+s_axil_rvalid       out   1     csr_clk
+s_axil_rready       in    1     csr_clk
+scan_en             in    1               scan shift enable, held low in functional mode
+scan_in             in    68              bits 3:0 the top's chains, bit 4+8e+k chain k of engine e
+scan_out            out   68              same order, low in the RTL until the chains are stitched
+=================== ===== ===== ========= =====================================================
+
+3 Clocks
+========
+
+``core_clk`` runs at 1.0667 GHz (937.5 ps) and clocks all logic except the
+register slave. ``csr_clk`` runs at 533 MHz (1,875 ps), comes from the same
+source, and every rising edge of ``csr_clk`` is a rising edge of
+``core_clk``. Paths between the two clocks are synchronous and carry no
+synchronizer. The engines use ``core_clk`` only. In the scan shift mode both
+clocks run at 100 MHz with ``scan_en`` high, and the functional behaviour
+below does not apply.
+
+4 Ingress and framing format
+============================
+
+4.1 Beats
+---------
+
+A packet is the sequence of beats up to and including the one with
+``s_axis_tlast`` high. Its bytes, taken in order from every beat, form one
+framing-format stream. ``s_axis_tkeep`` is contiguous from bit 0, only the
+last beat of a packet may be partial, and a beat with ``s_axis_tkeep`` all low
+is allowed only with ``s_axis_tlast`` high. Such a beat carries no bytes, and
+a packet made of it alone is ignored. Other ``tkeep`` patterns are not
+allowed and give undefined results.
+
+``s_axis_tready`` is low while ``CTRL.ENABLE`` is clear, while the core logic
+is in reset (section 9), and whenever the parser cannot take more bytes. The
+parser needs no stream identifier at the start of a packet.
+
+4.2 Chunk types
+---------------
+
+Every chunk is a 4-byte header (a type byte, then a 24-bit little-endian
+length) followed by ``length`` bytes. The parser handles each type as the
+following table gives.
+
+=========== ==================== ================================================================
+type        name                 handling
+=========== ==================== ================================================================
+0x00        compressed           next sequence number, whole chunk to one engine
+0x01        uncompressed         next sequence number, whole chunk to one engine
+0x02..0x7f  reserved unskippable parse error
+0x80..0xfd  reserved skippable   dropped, content not checked
+0xfe        padding              dropped, content not checked
+0xff        stream identifier    dropped, content not checked
+=========== ==================== ================================================================
+
+A data chunk (type 0x00 or 0x01) starts with the stored masked CRC-32C of its
+uncompressed data in 4 little-endian bytes, and the rest is its payload of
+P = length - 4 bytes. A data chunk with a length below 4 is a malformed header
+and a parse error. The sequence number is 16 bits wide, starts at 0 after core
+reset, and increases by one for every descriptor sent to an engine, wrapping
+at 65,536. A chunk that ends in a parse error gets no sequence number.
+
+4.3 Parse errors and truncated packets
+--------------------------------------
+
+On a parse error ``ERROR.PARSE`` is set, ``ERRORS`` counts one, and the rest of
+the packet is dropped. Parsing starts again with the first byte of the next
+packet, and no egress beat is produced for the error. When a packet ends
+before a chunk does, the outcome depends on where it ends, as the following
+table gives.
+
+=============================================== ===========================================
+packet ends inside                              outcome
+=============================================== ===========================================
+a header                                        parse error
+the 4 CRC bytes of a data chunk                 parse error
+the body of a skipped chunk                     parse error
+the payload of a data chunk                     abort beat to its engine, which ends the
+                                                chunk with a format error (section 7.3)
+=============================================== ===========================================
+
+A packet that ends exactly at the end of a chunk ends normally. The chunk
+lengths in the headers are never checked against the packet length in any
+other way.
+
+5 Egress
+========
+
+5.1 Beats of a chunk
+--------------------
+
+Each data chunk gives one group of egress beats, all with the same
+``m_axis_tid`` and sequence number. The chunk's uncompressed bytes go in
+order, 64 to a beat, with ``m_axis_tkeep`` contiguous from bit 0. Every beat
+but the last is full. The last beat has ``m_axis_tlast`` high and carries the
+status. A chunk that emits no bytes sends exactly one beat, with
+``m_axis_tkeep`` all low and ``m_axis_tlast`` high.
+
+The fields of ``m_axis_tuser`` are given in the following table.
+
+====== ================= ==========================================================
+bits   field             meaning
+====== ================= ==========================================================
+15:0   sequence          the chunk's sequence number, on every beat
+16     CRC error         masked CRC-32C of the emitted bytes differs from the stored one
+17     format error      the chunk is malformed or was cut short (section 7.3)
+18     staging overrun   the chunk exceeded the staging bound (section 7.4)
+====== ================= ==========================================================
+
+Bits 18:16 are 0 on every beat but the last. At most one of them is set. The
+CRC is checked only on a chunk that ends without a format error or an
+overrun. The masked CRC-32C is the one of the Snappy framing format
+description, ((c >> 15) | (c << 17)) + 0xa282ead8 on 32 bits, where c is the
+CRC-32C (Castagnoli) of the uncompressed bytes.
+
+5.2 Bytes emitted before an error
+---------------------------------
+
+A chunk whose end is found with its last byte (a good chunk, a CRC error, or
+a compressed chunk whose elements end at the payload end short of its
+preamble) puts ``m_axis_tlast`` on the beat that holds its last byte. With
+every other error no byte of the failing element is sent. The chunk then
+emits all bytes of the complete elements before the failing element, and the
+status goes on the beat holding the last of them if that beat is partial, or
+on one added beat with ``m_axis_tkeep`` all low if they fill whole beats or
+there are none. After an abort beat the number of bytes emitted is free. They
+are a prefix of the output of the payload bytes that reached the engine,
+including the received part of a literal that the abort cut, and the status
+beat follows the same rule.
+
+5.3 Order
+---------
+
+Beats of one chunk leave in order, and the chunks of one engine leave in the
+order in which the engine took them. Beats of different engines may
+interleave at any beat, and the order between chunks of different engines is
+free, so the consumer sorts by ``m_axis_tid`` and the sequence number. The
+egress merge serves every waiting engine, so no engine is held back
+indefinitely while ``m_axis_tready`` is high.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are 32 bits wide on ``csr_clk``. The map is given in the
+following table. Reserved bits read 0 and ignore writes.
+
+======= ================== ====== =========== ==================================================
+offset  name               access reset       fields
+======= ================== ====== =========== ==================================================
+0x00    CTRL               rw     0x0000FF03  [0] ENABLE, [1] STAGING, [15:8] ENGINE_EN
+0x04    STATUS             ro     0x00000000  [7:0] ENGINE_BUSY, [8] PARSER_BUSY
+0x08    ERROR              rw1c   0x00000000  [0] PARSE, [1] CHUNK
+0x0C    CHUNKS             ro     0x00000000  last beats that left the egress
+0x10    BYTES_IN           ro     0x00000000  ingress bytes accepted
+0x14    BYTES_OUT          ro     0x00000000  egress bytes accepted
+0x18    ERRORS             ro     0x00000000  parse errors plus last beats with a status bit
+0x20+4e ENGINE_STATUS[e]   ro     0x00000000  [0] BUSY, [3:1] LAST_STATUS, [31:16] LAST_SEQUENCE
+======= ================== ====== =========== ==================================================
+
+The fields are defined in the following table.
+
+====================== ===================================================================
+field                  meaning
+====================== ===================================================================
+CTRL.ENABLE            the parser takes ingress, and while it is clear ``s_axis_tready``
+                       is low and the parser keeps its place in the packet
+CTRL.STAGING           staging enable for chunks whose descriptor is sent from now on
+CTRL.ENGINE_EN[e]      engine e may take new chunks, and a chunk in progress always completes
+STATUS.ENGINE_BUSY[e]  engine e holds a chunk, from its descriptor until its last beat
+                       leaves the engine
+STATUS.PARSER_BUSY     the parser is inside a packet, from the acceptance of its first beat
+                       until it has finished with its last beat
+ERROR.PARSE            sticky, set by every parse error
+ERROR.CHUNK            sticky, set by every last beat with a status bit that leaves the egress
+CHUNKS                 counts last beats accepted at the egress, 32 bits, wrapping
+BYTES_IN               adds the number of ``s_axis_tkeep`` bits set on every accepted beat
+BYTES_OUT              adds the number of ``m_axis_tkeep`` bits set on every accepted beat
+ERRORS                 counts parse errors and last beats with a status bit accepted at the egress
+ENGINE_STATUS[e].BUSY  same as STATUS.ENGINE_BUSY[e]
+LAST_STATUS            ``m_axis_tuser[18:16]`` of the last beat of engine e's latest chunk to
+                       leave the egress
+LAST_SEQUENCE          the sequence number of that chunk
+====================== ===================================================================
+
+``CTRL`` lives on ``csr_clk``. All other registers live on ``core_clk``,
+because they count core events, and are read over the synchronous path
+between the clocks. The counters and the ``ERROR`` bits are cleared only by
+core reset.
+
+6.2 Access rules
+----------------
+
+The rules of the register slave are given in the following table.
+
+================================== ===============================================================
+case                               rule
+================================== ===============================================================
+write                              taken when ``awvalid`` and ``wvalid`` are both high, and
+                                   ``awready`` and ``wready`` rise together for one cycle
+read                               ``arready`` rises for one cycle
+response                           ``bvalid`` or ``rvalid`` no later than 4 ``csr_clk`` cycles after
+                                   the address handshake, held until ``bready`` or ``rready``
+outstanding                        one transaction at a time, so no address is taken before the
+                                   previous response handshake
+write strobes                      a byte lane with its ``wstrb`` bit low keeps its value, and
+                                   clears nothing in ``ERROR``
+read-only register written         write ignored, OKAY
+offset not in the map              read returns 0 with SLVERR, write ignored with SLVERR
+================================== ===============================================================
+
+Register values seen from the ports follow the timing in the following
+table, so that a testbench can check a read taken during traffic.
+
+============================================= =============================================
+event                                         seen in the register
+============================================= =============================================
+CTRL write                                    in the core logic and at every engine's
+                                              ``cfg_enable`` no later than 8 ``core_clk``
+                                              cycles after ``bvalid`` rises
+beat accepted at the ingress or the egress    counted no later than 4 ``core_clk`` cycles
+                                              after its handshake
+parse error                                   recorded before the next packet's first beat is
+                                              accepted, and no later than 64 ``core_clk``
+                                              cycles after the beat holding the offending
+                                              byte (or the last beat of a truncated packet)
+engine takes or finishes a chunk              ``ENGINE_BUSY`` follows ``sts_busy`` 2 to 4
+                                              ``core_clk`` cycles later
+read                                          returns the value that the register held in one
+                                              ``core_clk`` cycle between the address handshake
+                                              and ``rvalid``
+============================================= =============================================
+
+7 Engine
+========
+
+7.1 Engine ports
+----------------
+
+The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 16 by
+default and may be 8 to 16. Every output comes straight from a flop, and every
+input goes straight into a flop.
+
+=========== ===== ===== =====================================================================
+port        dir   width description
+=========== ===== ===== =====================================================================
+core_clk    in    1     the only clock
+core_rst_n  in    1     reset from the top's column reset register, pipelined twice more inside
+in_valid    in    1     a beat for this engine
+in_desc     in    1     with ``in_valid``, the beat is a descriptor
+in_abort    in    1     with ``in_valid``, the chunk was cut short (no data)
+in_data     in    512   descriptor fields or payload bytes
+in_credit   out   1     pulse, one more data or abort beat may be sent
+in_free     out   1     pulse, the engine can take a new descriptor
+out_valid   out   1
+out_ready   in    1     from the merge node, registered there
+out_data    out   512   byte i in bits 8i+7:8i
+out_keep    out   64    contiguous from bit 0
+out_last    out   1     last beat of a chunk
+out_user    out   19    same fields as ``m_axis_tuser``
+cfg_enable  in    1     ``CTRL.ENGINE_EN[e]`` and ``CTRL.ENABLE``
+sts_busy    out   1     the engine holds a chunk
+scan_en     in    1
+scan_in     in    8
+scan_out    out   8     low in the RTL
+=========== ===== ===== =====================================================================
+
+The ``out_`` port carries exactly the beats of section 5 for this engine's
+chunks, with the valid and ready handshake. ``sts_busy`` rises no later than 2
+cycles after a descriptor is at the ``in_`` pins and falls no later than 2
+cycles after the handshake of the chunk's last beat.
+
+7.2 Distribution protocol
+-------------------------
+
+The parser sends each chunk as a descriptor beat, then its data beats, with an
+abort beat in place of the missing data beats when the packet was cut. The
+beat kinds are given in the following table. ``in_desc`` and ``in_abort``
+are never high together.
+
+=============== ============================= ==============================================
+beat            signals                       content
+=============== ============================= ==============================================
+descriptor      ``in_valid``, ``in_desc``     chunk fields (next table)
+data            ``in_valid`` alone            payload bytes, byte 0 of the beat in bits 7:0
+abort           ``in_valid``, ``in_abort``    none
+=============== ============================= ==============================================
+
+The descriptor fields are given in the following table.
+
+========= ================= =====================================================================
+bits      field             content
+========= ================= =====================================================================
+7:0       type              0x00 compressed or 0x01 uncompressed
+31:8      length            the header's length, including the 4 CRC bytes
+47:32     sequence          the chunk's sequence number
+79:48     stored CRC        the masked CRC-32C from the 4 bytes after the header, little endian
+80        staging enable    ``CTRL.STAGING`` as the parser saw it when it sent the descriptor
+511:81    reserved          0, ignored by the engine
+========= ================= =====================================================================
+
+The payload of P bytes goes in B = ceil(P / 64) data beats, packed from
+payload byte 0. Every data beat is full but the last, and bytes past the
+payload end in the last beat are ignored by the engine. A chunk with P = 0
+has no data beats. An abort beat follows k full data beats, with
+0 <= k <= B - 1, and ends the chunk's beats.
+
+The parser keeps a free flag and a credit counter for each engine. The rules
+are as follows.
+
+* After its reset ends, and after each chunk once its last beat has been
+  accepted on ``out_``, the engine pulses ``in_free`` once, no later than 4
+  cycles after the first cycle in which it is idle and ``cfg_enable`` is high.
+  It gives no ``in_free`` while ``cfg_enable`` is low.
+* ``in_free`` sets the free flag. The parser sends a descriptor only to an
+  engine whose free flag and enable are set, and then clears both the free
+  flag and the credit counter. It picks the lowest-numbered such engine.
+* A descriptor needs no credit. Each data or abort beat takes one credit.
+* The engine pulses ``in_credit`` at most once a cycle and never more often
+  than the chunk has data beats. It gives no ``in_credit`` between an
+  ``in_free`` pulse and the next descriptor.
+* For a chunk with staging enable set, the engine returns a credit for every
+  beat that it has room for in the staging region and the tail buffer, one a
+  cycle from the descriptor on, so the chunk arrives at 64 bytes a cycle.
+  Otherwise it returns credits as its two-entry input buffer drains.
+* The engine takes a descriptor whenever one arrives after its ``in_free``
+  pulse, even if ``cfg_enable`` has fallen since.
+
+The bus is registered once per column, and ``in_credit`` and ``in_free``
+return through one register per column. The protocol holds for any latency
+on either path. A beat sent without a credit, or a descriptor sent without a
+free flag, gives undefined results.
+
+7.3 Decoding and format errors
+------------------------------
+
+An uncompressed chunk decodes as one literal of its whole payload. A
+compressed chunk starts with its preamble, a varint of up to 5 bytes giving
+the uncompressed length, followed by elements (literals and copies) as in the
+Snappy format description. Each element is checked when it is issued, in
+stream order. The first failing check ends the chunk. The engine then stops
+producing bytes, takes and discards the rest of the chunk's beats, and sends
+the last beat with the status.
+
+The format errors are listed in the following table. When a format error and
+a staging overrun fall on the same element, the format error is reported.
+
+============================================================= ================================
+condition                                                     chunk type
+============================================================= ================================
+payload above 65,536 bytes                                    uncompressed
+preamble cut by the payload end, over 5 bytes, or over 65,536 compressed
+tag or literal that runs past the payload end                 compressed
+copy offset 0, or above the bytes produced so far             compressed
+element whose output would take the total past the preamble   compressed
+elements ending at the payload end short of the preamble      compressed
+abort beat                                                    both
+============================================================= ================================
+
+The first two errors are found before any output. An abort beat after another
+error only ends the drain, and the first error's status is kept. A compressed
+chunk whose payload is a preamble of 0 alone, and an uncompressed chunk with
+P = 0, are empty chunks. Their single beat still carries a CRC error if the
+stored CRC is not the masked CRC-32C of no bytes (0xa282ead8).
+
+7.4 Staging and the staging overrun
+-----------------------------------
+
+With the staging enable of its descriptor set, a chunk is taken at the
+ingress rate. Its last min(P, 1,024) payload bytes go to a tail buffer of
+flops, and the first S = P - 1,024 bytes, when S is positive, are staged in
+the window. Only the first Ss = min(S, 65,536) of them are staged. Staged
+byte j is held at window address W0 + j, with
+W0 = 65,536 - 64 * ceil(Ss / 64), so the staged region ends at the window's
+last byte, rounded to whole beats. The bytes from Ss to P - 1,024, present
+only when S > 65,536, are taken at the decode rate and then the tail follows.
+Output is written from window address 0 upward. The whole staged range is
+reserved when the descriptor is taken, so the outcome never depends on when
+the beats arrive. When P <= 1,024 nothing is staged and no overrun can occur.
+
+The engine ends the chunk with a staging overrun when the following holds at
+the issue of an element whose first byte lies at payload offset a < Ss::
+
+    dst + n > 16 * floor((W0 + q) / 16)
+
+where dst is the number of bytes produced before the element, n is the
+element's output length, and q is the payload offset just after the element's
+own input (its tag, and for a literal also its data bytes). The element
+produces no byte. In words, no element may write into the 16-byte line that
+holds the next staged byte still to be parsed. An uncompressed chunk never
+overruns.
+
+Up to 63 bytes of the tail's 1,024 are lost to placing the staged region on
+whole beats, and up to 15 to the line, so the rule leaves room for
+1,024 - 63 - 15 = 946 bytes. A chunk in which, after every element, the
+input still to come exceeds the output still to come by at most 946 bytes
+never overruns. A chunk past
+that can overrun, depending on its alignment, and decodes exactly when it is
+resubmitted with staging off. With the staging enable clear, the engine takes
+its input at the decode rate, and no chunk can overrun.
+
+7.5 Copy latency
+----------------
+
+The copy latency is the number of cycles from cycle 0, in which the data beat
+that completes a copy's tag is at the ``in_`` pins with ``in_valid`` high, to
+the cycle in which the copy's first output byte is at the ``out_`` pins with
+``out_valid`` high. It is at most 13 cycles under these conditions:
+
+* the chunk's staging enable is clear,
+* the copy's source bytes were produced by earlier elements of the chunk,
+* the engine has finished every earlier element when the beat is sent, which
+  a testbench ensures by waiting 32 cycles after the previous beat plus one
+  cycle for every ``PARSE_WIDTH`` bytes of earlier output,
+* no other chunk is in the engine, and ``out_ready`` is high throughout,
+* the engine holds a credit for the beat, so it is taken at once,
+* the copy is at most ``PARSE_WIDTH`` bytes long and ends the chunk, so no
+  byte waits for later input to fill its beat.
+
+Later slices of a longer copy follow at one slice a cycle. The engine bench's
+run ``test=copy_latency`` prints the largest latency over copies of 4 bytes and
+of ``PARSE_WIDTH`` bytes, at source offsets inside one window line and across
+two, as ``FIGURE copy_latency_cycles N``.
+
+8 Requests that meet on one resource
+====================================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table.
+
+========================================================= ==================================================
+requests                                                  outcome
+========================================================= ==================================================
+AXI4-Lite write and read both pending in one cycle        write first, and the read is taken after the write's
+                                                          response handshake
+``awvalid`` without ``wvalid``, and ``arvalid``           read first, because a write is pending only with both
+``ERROR`` write of 1 and a new error in one core cycle    the bit stays set
+``ERROR`` write of 1 and an error near it in time          free within the timing windows of section 6.2
+parse error and an error last beat in one core cycle      ``ERRORS`` adds 2, both ``ERROR`` bits set
+counter event and a read in one cycle                     the read returns the value before or after
+two or more engines free at once                          the lowest-numbered enabled engine gets the
+                                                          next descriptor
+descriptor sent and a credit returned in one cycle        cannot occur, since the engine returns no credit
+                                                          between ``in_free`` and the next descriptor
+``in_free`` and ``cfg_enable`` falling in one cycle       no ``in_free`` until ``cfg_enable``
+                                                          is high again
+descriptor arriving after ``cfg_enable`` fell             taken and decoded
+beats of several engines at one merge node                weighted round robin, the order is free
+chunks of several engines finishing together              the order at the egress is free
+``CTRL.STAGING`` written while chunks are in flight       each chunk keeps the mode of its descriptor, and a
+                                                          descriptor sent within the CTRL timing window
+                                                          of section 6.2 may carry either value
+``CTRL.ENGINE_EN[e]`` cleared with a chunk in engine e    the chunk completes and engine e takes no new one
+``CTRL.ENABLE`` cleared inside a packet                   ``s_axis_tready`` falls and the parser keeps its
+                                                          place until the bit is set again
+format error and staging overrun on one element           format error only
+abort beat after an earlier error                         the earlier status is kept
+packet end at the last byte of a chunk                    normal end, no abort
+========================================================= ==================================================
+
+9 Resets
+========
+
+9.1 Reset structure
+-------------------
+
+Both resets are synchronous to their own clocks. ``core_rst_n`` passes a
+2-flop pipeline at the top, whose output resets every core flop of the top.
+From there a chain of one reset flop per column, registered like the
+distribution bus, drives the engines' ``core_rst_n``, so the engines of column
+c see the reset after c + 1 further flops. Each engine adds 2 flops of its
+own. ``csr_rst_n`` passes a 2-flop pipeline at the top and resets the
+register slave and ``CTRL``. Every clock gate is held open while its domain's
+reset is asserted, from the same pipeline stage as the flops it clocks.
+
+A reset takes effect at a port's logic at the edge counted in the following
+table, where edge 0 is the first rising edge of the port's clock that samples
+the reset pin low.
+
+=================================== ========== ==============================================
+logic                               first edge ports that accept no transfer while it is in reset
+=================================== ========== ==============================================
+top core logic                      2          ``s_axis_tready`` and ``m_axis_tvalid`` low
+engines of column c                 c + 5      ``in_credit``, ``in_free``, ``out_valid``,
+                                               ``sts_busy`` low
+register slave                      2 (csr)    ``s_axil_awready``, ``wready``, ``arready``,
+                                               ``bvalid``, ``rvalid`` low
+=================================== ========== ==============================================
+
+The logic stays in reset for as many edges as the pin was sampled low. A
+transfer accepted before the reset reaches the logic is lost with the rest of
+its state. ``m_axis_tvalid`` may fall without a handshake when the reset
+arrives.
+
+9.2 Minimum lengths
+-------------------
+
+``core_rst_n`` must be sampled low on at least 7 consecutive rising edges of
+``core_clk``. The engines of column 3 enter reset 6 edges after the top logic
+(4 column flops and 2 engine flops). The last outputs that such an engine
+gives before its own reset are taken by the top one edge later, and the top
+must still be in reset then, or a stale ``in_free`` or ``in_credit`` would
+mark an engine free while it is in reset. This gives 6 + 1 = 7. The same
+length also keeps the top's ``out_ready`` low until every engine's
+``out_valid`` is low, which needs only 6.
+
+``csr_rst_n`` must be sampled low on at least 1 rising edge of ``csr_clk``.
+Every flop and clock gate it reaches is at the same depth of 2 flops, one edge
+clears them all, and the core logic, which only samples ``CTRL`` and the
+slave's request flops, holds no handshake that a register reset must clear.
+
+9.3 Core reset alone
+--------------------
+
+A core reset clears the parser, the sequence number (back to 0), the
+distribution bus, the credit and free flags, every engine, the merge nodes
+and the egress queue, ``STATUS``, ``ERROR``, the counters and
+``ENGINE_STATUS``. Chunks in progress are lost, and a chunk cut on the egress
+never gets its last beat. After the reset the parser takes the next accepted
+beat as the first beat of a packet, so a packet that the reset cut should not
+be continued. The register slave and ``CTRL`` keep running, and reads of the
+core registers return their reset values while the core is in reset.
+
+The top may raise ``s_axis_tready`` from edge 2 after the first edge that
+samples ``core_rst_n`` high. An engine of column c leaves reset c + 3 edges
+later than the top and then pulses ``in_free``, so ingress that reaches a data
+chunk waits until then.
+
+9.4 Register reset alone
+------------------------
+
+A register reset sets ``CTRL`` to 0x0000FF03 and clears the register slave. A
+transaction whose response handshake has not completed is dropped without a
+response, and a write among them may or may not have taken effect. The core
+logic keeps running and sees the reset value of ``CTRL`` from the first reset
+edge, so the staging enable and all engine enables are set. Chunks in flight
+keep the mode of their descriptors. ``ERROR``, the counters and the status
+registers keep their values. The slave accepts an access that is presented in
+the first cycle after the reset ends and answers it once the slave leaves
+reset, 2 ``csr_clk`` edges after the first edge that samples ``csr_rst_n``
+high.
+
+9.5 Both resets
+---------------
+
+With both resets asserted, the results of sections 9.3 and 9.4 both apply, and
+each reset must meet its own minimum length. The resets may start and end in
+either order. While the register reset is asserted the core logic sees the
+reset value of ``CTRL``.
+
+The transfers between the clocks are ``CTRL`` into the core logic, the clear
+of ``ERROR`` bits, and the read of a core register. A reset in any cycle of one
+of them gives the outcome in the following table.
+
+================================ ============== ==============================================
+transfer                         reset          outcome
+================================ ============== ==============================================
+``CTRL`` write                   register       ``CTRL`` ends at its reset value
+``CTRL`` write                   core           the write completes normally
+``ERROR`` clear                  register       the bits are cleared or kept, either is allowed
+``ERROR`` clear                  core           all bits 0 after the reset
+read of a core register          register       the read is dropped without a response
+read of a core register          core           returns the value before the reset or the reset
+                                                value
+================================ ============== ==============================================

@@ -1,0 +1,353 @@
+=====================================
+Rhinoceros-DCMP Cluster Specification
+=====================================
+
+1 Design
+========
+
+The Rhinoceros-DCMP cluster decompresses Snappy framing-format streams for
+the data-lake scan accelerator. A chip carries four clusters, one for each
+LPDDR5X channel pair. The core clock is the memory controller's 1:8 rate at
+8,533 MT/s, which is 1.0667 GHz (937.5 ps).
+
+Compressed chunks arrive on a 512-bit AXI4-Stream ingress. A chunk parser
+hands each whole chunk to a free engine, eight engines decode in parallel,
+and an egress arbiter of one merge node per column merges their 64-byte
+beats onto a 512-bit AXI4-Stream egress. The block is built in ASAP7 on two
+levels. The engine ``dcmp_engine`` is hardened once and placed eight times,
+and the top ``dcmp_cluster`` holds the parser, the arbiter, the register slave
+and the buses between them. Everything seen at the ports and registers is
+given in the Rhinoceros-DCMP Cluster Interface Specification.
+
+The fixed names are given in the following table.
+
+================= ===============================================================
+item              name
+================= ===============================================================
+top level         ``dcmp_cluster``
+partition         ``dcmp_engine``, engine e in column e mod 4 and row e / 4
+clocks            ``core_clk`` 937.5 ps, ``csr_clk`` 1,875 ps, same source
+resets            ``core_rst_n``, ``csr_rst_n``, active low, synchronous
+modes             ``func``, and ``shift`` (scan shift at 100 MHz, ``scan_en`` high)
+window SRAM       ``fakeram_256x128`` behind the wrapper ``window_bank``
+sizing parameter  ``PARSE_WIDTH``, byte offsets per parse window, 16 planned, 8 to 16
+================= ===============================================================
+
+2 Top-level units
+=================
+
+All top logic except the register slave runs on ``core_clk``. Data flows west
+to east along a horizontal spine between the two engine rows. The units are
+listed in the following table.
+
+================== ==========================================================================
+unit               function
+================== ==========================================================================
+ingress stage      registers every ingress signal at the west edge, ``s_axis_tready`` from
+                   a flop
+chunk parser       reads framing headers at any byte offset of a beat, drops skippable
+                   chunks, numbers each data chunk and sends it whole to one free engine
+distribution bus   one 512-bit bus with a per-engine select, registered once per column,
+                   with credit flow control so that the bus holds no ready path
+egress merge       one node per column, a register slice with a two-entry skid buffer and a
+                   registered ready, weighted round robin (2c for the west input at column
+                   c, 1 for each own engine), nothing granted ahead
+egress stage       two-entry output queue at the east edge, whose read pointer and count are
+                   the only flops that ``m_axis_tready`` reaches
+register slave     AXI4-Lite on ``csr_clk``, control, status and counters, crossing to
+                   ``core_clk`` on the synchronous 2:1 path
+================== ==========================================================================
+
+3 Engine
+========
+
+3.1 Pipeline
+------------
+
+An engine decodes one chunk at a time into its own 64 KiB window and emits at
+most ``PARSE_WIDTH`` bytes a cycle as 64-byte beats. A copy whose source is
+already in the window reaches the ``out_`` pins at most 13 cycles after its
+tag is at the ``in_`` pins, on an idle engine, as defined in section 7.5 of
+the interface specification. The planned stages are listed in the following
+table. They use 11 cycles and leave two for the designers.
+
+===== ======================================================================================
+cycle stage
+===== ======================================================================================
+0     ``in_`` register at the port edge
+1     input buffer and aligner, a parse window of ``PARSE_WIDTH`` offsets plus 4 bytes of
+      look-ahead, from the staging read-back or the input register
+2     speculative tag decoders at every offset (kind, tag length, output length, offset,
+      next-tag offset)
+3     pointer-jumping chain selector with log2(``PARSE_WIDTH``) jump levels, and the
+      one-cycle start-offset carry of about ten gates
+4     literal and copy issue, output addresses by prefix sum, copy source address, format
+      and overrun checks
+5     dependency tracker and bank request, driving the macro inputs
+6     SRAM read of two adjacent lines, and two-line select in the same cycle
+7     replicate and rotate of 16 source bytes, merge with literals, write placement
+8     output line assembly, feeding the window write and the packer
+9     output packer, 64-byte beat assembly, CRC-32C update off the beat path
+10    ``out_`` register at the port edge
+===== ======================================================================================
+
+Literals longer than the parse window pass at ``PARSE_WIDTH`` bytes a cycle
+under a counter outside the carry loop, and an uncompressed chunk is one
+literal. For a copy offset d below 16, output byte i takes source byte
+i mod d with the phase carried between slices, so run-length copies run at
+full rate. About six output lines are held in flops until the window can
+take them, and source bytes between issue and the window are forwarded from
+these lines and from the merge stage's output. Only a slice issued in the
+previous cycle can then hold up a copy, at any offset of 16 or more. The
+packer takes its bytes from the output line assembly, never from the window.
+
+3.2 Throughput
+--------------
+
+On the sustained workload the cluster must average at least 3.5 bytes of
+egress a cycle per parse offset, 56 bytes a cycle at a ``PARSE_WIDTH`` of 16
+(28 at 8). That is 3.5 engines at their full rate and 87.5% of the egress,
+so at least four engines must be busy at once. The parser delivers each chunk
+sequentially, and an engine that took its input at its decode rate would hold
+the ingress for the whole chunk. Each engine therefore takes its compressed
+chunk at up to 64 bytes a cycle (section 3.3). When all eight are busy the
+merge weights give each engine an eighth of the egress. The cluster bench's
+run ``test=workload`` measures the figure.
+
+3.3 Input staging and the tail buffer
+-------------------------------------
+
+With staging enabled for a chunk, its last 1 KiB of input goes to a tail
+buffer of flops (8,192 bits), and the rest is staged in the window so that it
+ends where the tail begins, at the window's last byte. Output is written from
+address 0 upward and never into a line that holds staged input still to be
+parsed. A chunk that breaks this rule ends with the staging-overrun status.
+The exact rule, and the staging bound of 946 bytes of excess input that it
+guarantees, are given in section 7.4 of the interface specification. With
+staging disabled the engine takes input at its decode rate and decodes every
+valid chunk, so software resubmits an overrun chunk with staging off.
+
+The reference encoder's worst element pair (a 61-byte literal with a 2-byte
+tag, then a 4-byte copy with a 3-byte tag) takes one byte more than it gives
+for every 65 bytes of output, about 1,012 bytes over a 64 KiB chunk. This is
+above the guaranteed 946 bytes, so a full chunk made of that pair alone can
+overrun.
+
+3.4 Window memory
+-----------------
+
+The window is 16 banks of ``fakeram_256x128``, one 16-byte line a word. Line i
+is in bank i mod 16 at word i / 16, so 4,096 lines hold 64 KiB and any four
+consecutive lines lie in four different banks. Each bank has one read or
+write port and no byte mask, so output lines are assembled whole in flops
+before they are written. In one cycle the banks serve up to 4 staging writes
+(one beat), 2 parse read-back lines, 2 copy read lines and up to 2 output
+writes.
+
+Staging writes have the highest priority, so every arriving beat goes into
+the window at once, the input buffer holds only two beats, and the credit that
+an engine returns is its reserved staging space. The decoder stalls on a bank
+that staging holds only while the chunk arrives, for its compressed length
+divided by 64 cycles. The macro clock pins are clocked about 40 ps ahead of
+the flops that drive the macro inputs, so that the macro's 50 ps input hold
+(55 ps with the 10% derate of a typical-only view) is met without delay cells,
+and the read path gains the same time. These figures rest on the typical-only
+SRAM model and are estimates.
+
+4 Clocks, resets and test
+=========================
+
+``core_clk`` and ``csr_clk`` enter at the south edge. They come from one
+source with their rising edges aligned, and they are declared as related
+clocks and timed as synchronous. The engines use ``core_clk`` only.
+
+Both resets are synchronous. ``core_rst_n`` passes 2 flops at the top, then
+one flop per column on the way to the engines, then 2 flops inside each
+engine. ``csr_rst_n`` passes 2 flops at the top. Every flop has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous reset. The
+minimum lengths that follow from these depths and the effect of each reset
+are given in section 9 of the interface specification.
+
+Clock gates sit behind the wrapper ``clock_gate`` around the kit's ICG, whose
+test enable comes from ``scan_en``. Each gate is held open while its domain's
+reset is asserted, from the same reset pipeline stage as the flops it clocks,
+so that a synchronous reset reaches every gated flop from any start state.
+SRAMs sit behind ``window_bank``.
+
+The design is fully scanned, with 8 balanced chains per engine and 4 at the
+top, stitched by location after the first global placement. A lockup latch is
+placed wherever a chain passes from one clock to the other. The engine's scan
+ports are declared in its RTL with outputs tied low, so that its LEF and RTL
+agree.
+
+5 Floorplan
+===========
+
+5.1 Top
+-------
+
+The top is a rectangle of 5:3. Engines 0 to 3 form the south row, placed R0
+with their port edge facing north. Engines 4 to 7 form the north row, mirrored
+(MX) with their port edge facing south. The channels between engines of a row
+are at most 12 um wide. The spine between the rows holds the top logic in data
+flow order, as listed in the following table.
+
+=================================== ====================================================
+spine position                      contents
+=================================== ====================================================
+west end                            ingress stage and chunk parser
+each column, between its engines    one distribution register stage, the column reset
+                                    flop and the merge node
+east end                            egress stage
+middle of the south side            register slave
+=================================== ====================================================
+
+Ingress pins are on the west edge within the spine's span, egress pins on the
+east edge, and the AXI4-Lite, clock, reset and scan pins on the south edge at
+the middle channel.
+
+5.2 Engine
+----------
+
+The engine has every pin on its port edge, ordered as the spine buses run,
+with ``in_*`` on the west half, ``out_*`` on the east half and the clock near
+the middle. The 16 macros, all R0, stand in two rows of eight on the side away
+from the port edge. Their pins are on their west edges, so each macro has a
+channel to its west. The logic band between the macros and the port edge
+holds, from west to east, the input stage, the decoders and chain selector,
+issue, and the packer with the output stage. The window select and rotate
+logic sits along the macro rows, and the macro pins are reached over the
+macros on M5 and M6.
+
+5.3 Layers and power
+--------------------
+
+The engines route on M1 to M6, with their supply pins on M6 straps. Top
+signals use M1 to M7, and cross the engines on M7 only. M8 and M9 carry power
+only. The top grid on M7 to M9 joins each engine's M6 straps from M7 and is fed
+at the chip's bump array over the cluster, at the pitch and bump size that
+chip integration gives.
+
+The top's clock tree treats each engine's ``core_clk`` pin as a sink with the
+engine's insertion delay at that corner, taken from the engine's timing views,
+so that the engine's port registers are clocked within the port-register skew
+bar of the column registers.
+
+6 Budgets
+=========
+
+6.1 Sizes
+---------
+
+The sizes in the following table are estimates, to be corrected at the first
+synthesis. ``PARSE_WIDTH`` is then set within 8 to 16 to come nearest the
+planned engine size.
+
+============================================= ============================================
+item                                          figure
+============================================= ============================================
+engine instances, planned                     28,000 (estimate)
+engine instances, measured at first synthesis pending
+tail buffer                                   8,192 flops plus control, about 8,200
+engine standard-cell area                     about 4,800 um2 after scan, tree and repair
+                                              (estimate)
+engine macros                                 16 x 16.72 um x 84.0 um = 22,472 um2
+top instances, planned                        16,000 (estimate), of which about 6,000 flops
+                                              hold the 10 beats of the merge nodes and queue
+top instances, measured at first synthesis    pending
+============================================= ============================================
+
+6.2 Outlines
+------------
+
+Utilization is standard cells (logic, buffers, clock tree and taps, without
+fill or decap) plus macros, over the core area. At the engine's 52% the core
+is (4,800 + 22,472) / 0.52 = 52,446 um2, near 228 um x 230 um. The two macro
+rows take 2 x 84.0 = 168 um of its height, which leaves a logic band of about
+62 um at the port edge. Eight macros take 8 x 16.72 = 133.8 um of the width,
+which leaves about 11.8 um of pin channel west of each.
+
+The top die is 4 x 228 + 3 x 12 + 2 x 14 = 976 um wide (four engines, three
+channels and the core margins) and 2 x 230 + 100 + 2 x 13 = 586 um high (two
+rows, a spine of 100 um and the margins), which is 5:3. The outline of each
+level is fixed at RTL freeze from the measured cell area.
+
+6.3 Pins and spine tracks
+-------------------------
+
+The engine has 1,136 pins on its 228 um port edge. At a pin pitch of
+0.192 um on M5 (every fourth track) the edge holds 1,187 pins, 593 in each
+half. The west half needs 517 (``in_*``), which fit. The east half needs 598
+(``out_*``), so a few go on M3 at 0.144 um, and M3 is kept as overflow for both
+halves.
+
+About 1,250 east-west signals run along the spine: the 515 bits of the
+distribution bus, the 598 bits of the merge path, and the credit, free,
+status, enable and reset lines. A 100 um spine has 2,083 tracks on M4
+(0.048 um) and 1,562 on M6 (0.064 um), 3,645 in all, so the spine signals take
+about a third of them.
+
+6.4 Port budgets
+----------------
+
+The top port budgets are the specification's limits. Each window in the
+following table is the period less the external delay and the setup
+uncertainty, and for an input path also less the capturing flop's setup time
+(about 26 ps at the slow corner, from the kit's Liberty).
+
+=================================== ========== ========== ===========================
+path                                period     external   window inside the cluster
+=================================== ========== ========== ===========================
+ingress inputs to the ingress flops 937.5 ps   420 ps     937.5 - 420 - 28 = 489.5 ps
+ingress stage to ``s_axis_tready``  937.5 ps   420 ps     489.5 ps
+``m_axis_tready`` to queue flops    937.5 ps   609 ps     937.5 - 609 - 28 - 26 = 274 ps
+queue flops to egress outputs       937.5 ps   609 ps     937.5 - 609 - 28 = 300 ps
+AXI4-Lite inputs and outputs        1,875 ps   750 ps     1,875 - 750 - 56 = 1,069 ps
+=================================== ========== ========== ===========================
+
+Engine ports are registered on both sides. Each engine input has an input
+delay of 55% of the period (515.6 ps) and each output an output delay of 55%,
+which leaves the engine 45% (421.9 ps, or 393.9 ps after the uncertainty)
+from pin to flop and from flop to pin. The top side of each engine port gets
+the same 45%, so 10% (93.8 ps) remains for the boundary wire and the clock
+offset between the levels. Engine inputs have a minimum input delay of 0 ps,
+which the engine meets for hold on its own. The integrator's drivers and
+loads are those of the limits (a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load
+on every port).
+
+6.5 Margins and other targets
+-----------------------------
+
+The remaining targets are given in the following table.
+
+======================= ========================================================================
+target                  figure
+======================= ========================================================================
+setup margin by stage   70 ps after placement, 45 ps after the clock tree, 20 ps after global
+                        routing, 0 ps at sign-off
+stage correlation       95% of the 1,000 worst endpoints at sign-off no worse than the stage's
+                        slack less its margin
+static IR drop          2.5% per rail in all, shared as 0.8% in the engine and 1.7% in the top
+                        grid, because the drops of the two levels add
+macro power             3 mW per window macro, 48 mW per engine, 384 mW for all 128 macros
+Vt mix                  SLVT at most 32% of instances at each level
+RC correlation          per level, mean path-delay error of global-route estimates against
+                        sign-off extraction within 3%, and 95% of the 1,000 worst setup paths
+                        within 8%
+utilization             52% in the engine
+======================= ========================================================================
+
+7 Verification
+==============
+
+The specification, a Python reference model of the parser, the engine and
+the egress merge, and the RTL come in that order. Test streams come from a
+standard Snappy library through the project's generator, with hand-built
+streams for the corner cases. The engine and the cluster each have a
+self-checking testbench, written from the specification by someone other
+than the RTL's author. The engine bench's run ``test=copy_latency`` prints
+``FIGURE copy_latency_cycles N``, and the cluster bench's run ``test=workload``,
+a sustained stream of data-lake pages with the egress always ready, prints
+``FIGURE egress_bytes_per_cycle_per_offset X`` and gives the activity for
+power. The findings of the design review and the test or run that covers each
+are kept in the Rhinoceros-DCMP Design Review Record.
