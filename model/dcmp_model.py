@@ -206,9 +206,10 @@ def parse_packet(packet, first_sequence=0, staging=True):
 # Engine
 # ---------------------------------------------------------------------------
 class _Stop(Exception):
-    def __init__(self, status):
+    def __init__(self, status, at_end=False):
         super().__init__(status)
         self.status = status
+        self.at_end = at_end
 
 
 class _StagingCheck:
@@ -317,8 +318,10 @@ def _decode_compressed(chunk, output):
             raise _Stop(STATUS_OVERRUN)
         _copy(output, offset, length)
 
+    # Elements that end at the payload end short of the preamble fail no
+    # element, so the status goes on the beat with the last byte.
     if len(output) != expected:
-        raise _Stop(STATUS_FORMAT)
+        raise _Stop(STATUS_FORMAT, at_end=True)
 
 
 def _decode_uncompressed(chunk, output):
@@ -329,16 +332,18 @@ def _decode_uncompressed(chunk, output):
         raise _Stop(STATUS_FORMAT)
 
 
-def egress_beats(sequence, output, status):
+def egress_beats(sequence, output, status, at_end=False):
     """Pack output bytes into beats; the last beat carries the status.
 
     On a format error or overrun whose emitted bytes fill whole beats (none
     included), the status goes on an extra beat with no bytes, because the
-    full beats may already have left before the error was found.
+    full beats may already have left before the error was found. A chunk
+    that ends short of its preamble (at_end) keeps the status on the beat
+    with its last byte.
     """
     beats = [Beat(sequence, bytes(output[start:start + BEAT_BYTES]), False, 0)
              for start in range(0, len(output), BEAT_BYTES)]
-    stopped = status & (STATUS_FORMAT | STATUS_OVERRUN)
+    stopped = status & (STATUS_FORMAT | STATUS_OVERRUN) and not at_end
     if not beats or (stopped and len(output) % BEAT_BYTES == 0):
         beats.append(Beat(sequence, b"", False, 0))
     beats[-1].last = True
@@ -350,6 +355,7 @@ def decode_chunk(chunk):
     """Engine result for one chunk: output bytes, status and egress beats."""
     output = bytearray()
     status = 0
+    at_end = False
     try:
         if chunk.chunk_type == TYPE_COMPRESSED:
             _decode_compressed(chunk, output)
@@ -357,11 +363,12 @@ def decode_chunk(chunk):
             _decode_uncompressed(chunk, output)
     except _Stop as stop:
         status = stop.status
+        at_end = stop.at_end
     if status == 0 and masked_crc32c(output) != chunk.stored_crc:
         status = STATUS_CRC
     output = bytes(output)
     return ChunkResult(chunk.sequence, output, status,
-                       egress_beats(chunk.sequence, output, status))
+                       egress_beats(chunk.sequence, output, status, at_end))
 
 
 # ---------------------------------------------------------------------------

@@ -202,6 +202,15 @@ def test_format_errors(name, elements, preamble, emitted):
         snappy.uncompress(block.payload(preamble))
 
 
+def test_short_of_preamble_on_whole_beats():
+    block = RawBlock().literal(bytes(range(64))).copy(64, 64)
+    short = compressed(block, preamble=129)
+    failed = compressed(RawBlock().literal(bytes(range(64))).copy(64, 64).copy(0, 4, 2), preamble=200)
+    assert (short.status, len(short.output)) == (STATUS_FORMAT, 128)
+    assert [beat.last for beat in short.beats] == [False, True]
+    assert [len(beat.data) for beat in failed.beats] == [64, 64, 0]
+
+
 def test_crc_errors():
     block = RawBlock().literal(LITERAL).copy(10, 30)
     good = compressed(block)
