@@ -216,13 +216,15 @@ class _StagingCheck:
     """Staging overrun rule: output may not reach the line of an unparsed staged byte."""
 
     def __init__(self, payload_length, enabled):
-        self.staged = payload_length - TAIL_BYTES if enabled else 0
-        placed = min(self.staged, WINDOW_BYTES)
-        beats = -(-placed // BEAT_BYTES) if placed > 0 else 0
+        staged = payload_length - TAIL_BYTES if enabled else 0
+        self.placed = min(staged, WINDOW_BYTES)
+        beats = -(-self.placed // BEAT_BYTES) if self.placed > 0 else 0
         self.base = WINDOW_BYTES - BEAT_BYTES * beats
 
-    def overrun(self, parsed, output_end):
-        if parsed >= self.staged:
+    # Checked for an element whose first byte is staged, against the line
+    # of the payload offset just after the element's own input.
+    def overrun(self, first, parsed, output_end):
+        if first >= self.placed:
             return False
         line_start = LINE_BYTES * ((self.base + parsed) // LINE_BYTES)
         return output_end > line_start
@@ -288,7 +290,7 @@ def _decode_compressed(chunk, output):
                 raise _Stop(STATUS_FORMAT)
             if produced + length > expected:
                 raise _Stop(STATUS_FORMAT)
-            if staging.overrun(data_end, produced + length):
+            if staging.overrun(position, data_end, produced + length):
                 raise _Stop(STATUS_OVERRUN)
             if data_end > received:
                 output += payload[data_start:received]
@@ -313,8 +315,9 @@ def _decode_compressed(chunk, output):
             raise _Stop(STATUS_FORMAT)
         if produced + length > expected:
             raise _Stop(STATUS_FORMAT)
+        first = position
         position += tag_length
-        if staging.overrun(position, produced + length):
+        if staging.overrun(first, position, produced + length):
             raise _Stop(STATUS_OVERRUN)
         _copy(output, offset, length)
 

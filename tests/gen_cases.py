@@ -12,6 +12,7 @@
 #   r2_bound                full chunks with incompressible tails that decode  E
 #   r2_overrun_staging_on   tails past the staging bound: overrun              E
 #   r2_overrun_staging_off  the same stream with CTRL.STAGING = 0: decodes     E
+#   staging_last_element    overrun on the last staged element, straddle      E
 #   errors_parse            every parse error, each before a good packet
 #   errors_format           every engine format error and CRC errors           E
 #   errors_truncated        packets ending inside a chunk payload              E
@@ -389,6 +390,25 @@ def case_r2_overrun(pairs, wide, staging):
                 [stream(*chunks)], staging=staging)
 
 
+def case_staging_last_element():
+    """An overrun on the last staged element, then a literal across the tail start."""
+    rng = random.Random(1100)
+    block = RawBlock().literal(random_bytes(rng, 59702), 2).literal(random_bytes(rng, 10))
+    for _ in range(91):
+        block.copy(64, 64, 2)
+    payload = block.payload() + bytes([0x02, 1, 0]) * 341 + b"\x00"
+    last_copy = data_chunk(TYPE_COMPRESSED, payload, masked_crc32c(bytes(block.output)))
+    straddle = RawBlock().literal(random_bytes(rng, 40000)).copy(1, 4)
+    for _ in range(255):
+        straddle.copy(4, 4)
+    chunks = [last_copy, compressed_chunk(straddle), good_chunk(random.Random(1101))]
+    return Case("staging_last_element",
+                "a copy whose first byte is staged and which ends at the tail start overruns "
+                "(output end 65,536 above line 65,488); a 40,000-byte literal that runs from the "
+                "staged region into the tail decodes; then a good chunk",
+                [stream(*chunks)])
+
+
 def case_errors_parse():
     rng = random.Random(1009)
     good = stream(good_chunk(rng))
@@ -536,6 +556,7 @@ def build_cases():
         case_r2_bound(pairs, wide),
         case_r2_overrun(pairs, wide, True),
         case_r2_overrun(pairs, wide, False),
+        case_staging_last_element(),
         case_errors_parse(),
         case_errors_format(),
         case_errors_truncated(),

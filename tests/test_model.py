@@ -279,12 +279,12 @@ def test_staging_rule_boundary(copy_length, status, emitted):
     assert (unstaged.status, unstaged.output) == (0, output)
 
 
-def test_staging_rule_stops_at_tail():
-    """No check once q reaches S, even with output past the last staged line.
+def test_staging_rule_covers_last_staged_element():
+    """The check holds for an element whose first byte is staged, even at q = S.
 
     S = 59,992, W0 = 5,504: the last staged element is a copy ending exactly at
-    q = S with output end 65,536, above 16 * floor((W0 + S) / 16) = 65,488. The
-    tail then opens with a copy beyond the preamble, a format error.
+    q = S with output end 65,536, above 16 * floor((W0 + S) / 16) = 65,488, so
+    it overruns and emits none of its bytes.
     """
     rng = random.Random(10)
     block = RawBlock().literal(random_bytes(rng, 59702), 2).literal(random_bytes(rng, 10))
@@ -295,9 +295,9 @@ def test_staging_rule_stops_at_tail():
     payload = block.payload() + bytes([0x02, 1, 0]) * 341 + b"\x00"
     assert len(payload) == staged + 1024
     result = single(payload, crc=masked_crc32c(bytes(block.output)))
-    assert result.status == STATUS_FORMAT
-    assert result.output == bytes(block.output)
-    assert (len(result.beats), result.beats[-1].keep) == (1025, 0)
+    assert result.status == STATUS_OVERRUN
+    assert result.output == bytes(block.output[:65536 - 64])
+    assert (len(result.beats), result.beats[-1].keep) == (1024, 0)
 
 
 def test_staging_beyond_window():
