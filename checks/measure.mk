@@ -1,0 +1,196 @@
+# ----------------------------------------------------------------------
+# measure.mk    Measured targets that sign-off does not judge
+# ----------------------------------------------------------------------
+
+BUILD       ?= build
+TOOLS_DIR   ?= tools
+TECH_DIR    ?= $(BUILD)/tech
+PNR_DIR     ?= $(BUILD)/pnr
+VIEWS_DIR   ?= $(BUILD)/views
+SDC_DIR     ?= constraints
+FLOW_DIR    ?= flow
+CHECKS_DIR  ?= checks
+SIGNOFF_DIR ?= $(BUILD)/signoff
+MEASURE_DIR ?= $(BUILD)/measure
+
+ifndef pnr_run
+include $(TOOLS_DIR)/pnr/pnr.mk
+endif
+
+LEVELS_MEASURED := dcmp_engine dcmp_cluster
+MEASURE_BLOCK   := dcmp_engine
+MEASURE_TOP     := dcmp_cluster
+
+# Corner names of the sign-off run, by the role of the corner here
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+
+# Stage databases of the flow, by stage
+STAGE_DATABASE_place := place_detail
+STAGE_DATABASE_cts   := cts
+STAGE_DATABASE_route := route_global
+
+# Database for the Vt mix: placed or final
+VT_STAGE ?= final
+
+# ======================================================================
+# Session settings
+# ======================================================================
+
+# Views of the block for the top's own sessions
+BLOCK_LEF      ?= $(VIEWS_DIR)/$(MEASURE_BLOCK)/$(MEASURE_BLOCK).lef
+BLOCK_LIB_slow ?= $(VIEWS_DIR)/$(MEASURE_BLOCK)/$(MEASURE_BLOCK)_slow.lib
+BLOCK_LIB_fast ?= $(VIEWS_DIR)/$(MEASURE_BLOCK)/$(MEASURE_BLOCK)_fast.lib
+
+# level_files: level
+level_files = $(if $(filter $(MEASURE_TOP),$(1)),EXTRA_LEFS="$(abspath $(BLOCK_LEF))" \
+  EXTRA_LIBS_SLOW="$(abspath $(BLOCK_LIB_slow))" EXTRA_LIBS_FAST="$(abspath $(BLOCK_LIB_fast))")
+
+# level_layers: level. Routing layers from the level's flow settings.
+level_layers = SIGNAL_LAYERS=$(shell sed -n 's/^set signal_layers *//p' $(FLOW_DIR)/$(1)/setup.tcl) \
+  CLOCK_LAYERS=$(shell sed -n 's/^set clock_layers *//p' $(FLOW_DIR)/$(1)/setup.tcl)
+
+# session: level, design file, SDC
+session = LEVEL=$(1) TECH_DIR=$(abspath $(TECH_DIR)) DESIGN_FILE=$(2) SDC_FILE=$(3) \
+  $(call level_files,$(1)) $(call level_layers,$(1))
+
+# signoff_spef: level, corner
+signoff_spef = $(abspath $(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
+
+# measure_run: script, log, table start, environment. Prints the table
+# from the log and keeps the script's exit status.
+measure_run = ( $(4) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)); status=$$?; \
+  sed -n '/^$(strip $(3))/,/^\(PASS\|FAIL\)/p' $(2); \
+  if [ $$status -ne 0 ]; then grep -m1 '^Error' $(2); fi; exit $$status )
+
+# capture_run: script, log, environment. A capture has no verdict, only
+# its output.
+capture_run = ( $(3) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)) || { grep -m1 '^Error' $(2); exit 1; }; tail -1 $(2) )
+
+.PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat
+
+measure: measure-vt measure-skew measure-margins measure-rc measure-flat
+
+# ======================================================================
+# Vt mix
+# ======================================================================
+
+measure-vt:
+	@failed=0; \
+	python3 $(CHECKS_DIR)/vt_mix.py --level $(MEASURE_BLOCK) $(PNR_DIR)/$(MEASURE_BLOCK)/$(VT_STAGE).def || failed=1; \
+	python3 $(CHECKS_DIR)/vt_mix.py --level $(MEASURE_TOP) --block $(MEASURE_BLOCK) \
+	  $(PNR_DIR)/$(MEASURE_TOP)/$(VT_STAGE).def || failed=1; \
+	exit $$failed
+
+# ======================================================================
+# Port register skew
+# ======================================================================
+
+# A routed level is timed on the sign-off extraction. SKEW_STAGE names
+# a clock tree stage's database instead, timed on placement estimates.
+SKEW_STAGE ?= final
+skew_design = $(strip $(if $(filter final,$(SKEW_STAGE)),$(PNR_DIR)/$(1)/final.def,\
+  $(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(SKEW_STAGE)).odb))
+skew_parasitics = $(if $(filter final,$(SKEW_STAGE)),\
+  SPEF_SLOW=$(call signoff_spef,$(1),slow) SPEF_FAST=$(call signoff_spef,$(1),fast),ESTIMATE=placement)
+
+# Both modes run, and either miss fails the target at the end
+skew_session = $(call session,$(1),$(call skew_design,$(1)),$(SDC_DIR)/$(2).sdc) \
+  $(call skew_parasitics,$(1)) CORNERS="slow fast" CLOCK_TREE=1
+
+define skew_level
+.PHONY: measure-skew-$(1)
+measure-skew-$(1):
+	@mkdir -p $(MEASURE_DIR)/$(1)
+	@failed=0; \
+	$(foreach mode,$(1) $(1)_shift,$$(call measure_run,port_skew.tcl,$(MEASURE_DIR)/$(1)/skew_$(mode).log,\
+	  Port register skew,$(call skew_session,$(1),$(mode))) || failed=1;) \
+	exit $$$$failed
+measure-skew: measure-skew-$(1)
+endef
+$(foreach level,$(LEVELS_MEASURED),$(eval $(call skew_level,$(level))))
+
+# ======================================================================
+# Stage margins
+# ======================================================================
+
+# stage_capture: level, stage. Slow-corner setup slack on the stage's own
+# estimate: placement before and after the tree, global routes after it.
+stage_estimate_place = ESTIMATE=placement CLOCK_TREE=0
+stage_estimate_cts   = ESTIMATE=placement CLOCK_TREE=1
+stage_estimate_route = ESTIMATE=global_routing CLOCK_TREE=1
+
+define stage_capture
+$(MEASURE_DIR)/$(1)/$(2).endpoints: $(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(2)).odb $(CHECKS_DIR)/stage_slack.tcl \
+  $(CHECKS_DIR)/timing_session.tcl
+	@mkdir -p $$(@D)
+	$(call capture_run,stage_slack.tcl,$(MEASURE_DIR)/$(1)/$(2).log,$(call session,$(1),$$<,$(SDC_DIR)/$(1).sdc) \
+	  $(stage_estimate_$(2)) STAGE=$(2) OUTPUT=$$(abspath $$@))
+.PHONY: measure-stage-$(1)-$(2)
+measure-stage-$(1)-$(2): $(MEASURE_DIR)/$(1)/$(2).endpoints
+endef
+$(foreach level,$(LEVELS_MEASURED),$(foreach stage,place cts route,$(eval $(call stage_capture,$(level),$(stage)))))
+
+define margins_level
+$(MEASURE_DIR)/$(1)/signoff.endpoints: $(foreach stage,place cts route,$(MEASURE_DIR)/$(1)/$(stage).endpoints) \
+  $(PNR_DIR)/$(1)/final.def $(call signoff_spef,$(1),slow)
+	$(call capture_run,stage_slack.tcl,$(MEASURE_DIR)/$(1)/signoff.log,\
+	  $(call session,$(1),$(PNR_DIR)/$(1)/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
+	  SPEF_SLOW=$(call signoff_spef,$(1),slow) STAGE=signoff OUTPUT=$$(abspath $$@) \
+	  STAGE_FILES="$$(abspath $$(filter %.endpoints,$$^))")
+.PHONY: measure-margins-$(1)
+measure-margins-$(1): $(MEASURE_DIR)/$(1)/signoff.endpoints
+	python3 $(CHECKS_DIR)/stage_margins.py --level $(1) --signoff $$< \
+	  $(foreach stage,place cts route,$(stage)=$(MEASURE_DIR)/$(1)/$(stage).endpoints)
+measure-margins: measure-margins-$(1)
+endef
+$(foreach level,$(LEVELS_MEASURED),$(eval $(call margins_level,$(level))))
+
+# ======================================================================
+# Layer RC correlation
+# ======================================================================
+
+# Both sides time the final layout, so that the same cells and nets are
+# compared: first on global-route estimates, then on the extraction.
+define rc_level
+$(MEASURE_DIR)/$(1)/paths_estimate.txt: $(PNR_DIR)/$(1)/final.odb $(CHECKS_DIR)/path_delays.tcl \
+  $(CHECKS_DIR)/timing_session.tcl
+	@mkdir -p $$(@D)
+	$(call capture_run,path_delays.tcl,$(MEASURE_DIR)/$(1)/paths_estimate.log,\
+	  $(call session,$(1),$$<,$(SDC_DIR)/$(1).sdc) ESTIMATE=global_routing CLOCK_TREE=1 OUTPUT=$$(abspath $$@))
+$(MEASURE_DIR)/$(1)/paths_extracted.txt: $(MEASURE_DIR)/$(1)/paths_estimate.txt $(PNR_DIR)/$(1)/final.def \
+  $(call signoff_spef,$(1),slow)
+	$(call capture_run,path_delays.tcl,$(MEASURE_DIR)/$(1)/paths_extracted.log,\
+	  $(call session,$(1),$(PNR_DIR)/$(1)/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
+	  SPEF_SLOW=$(call signoff_spef,$(1),slow) PATH_FILE=$$(abspath $$<) OUTPUT=$$(abspath $$@))
+.PHONY: measure-rc-$(1)
+measure-rc-$(1): $(MEASURE_DIR)/$(1)/paths_extracted.txt
+	python3 $(CHECKS_DIR)/rc_correlation.py --level $(1) $(MEASURE_DIR)/$(1)/paths_estimate.txt $$<
+measure-rc: measure-rc-$(1)
+endef
+$(foreach level,$(LEVELS_MEASURED),$(eval $(call rc_level,$(level))))
+
+# ======================================================================
+# Flat timing
+# ======================================================================
+
+# flat_session: mode, corner
+flat_suffix  = $(if $(filter shift,$(1)),_shift)
+flat_session = TOP=$(MEASURE_TOP) BLOCK=$(MEASURE_BLOCK) TECH_DIR=$(abspath $(TECH_DIR)) MODE=$(1) CORNER=$(2) \
+  REPORT_CORNER=$(SIGNOFF_CORNER_$(2)) \
+  TOP_SDC=$(SDC_DIR)/$(MEASURE_TOP)$(call flat_suffix,$(1)).sdc \
+  BLOCK_SDC=$(SDC_DIR)/$(MEASURE_BLOCK)$(call flat_suffix,$(1)).sdc \
+  TOP_NETLIST=$(SIGNOFF_DIR)/$(MEASURE_TOP)/layout/final.v \
+  BLOCK_NETLIST=$(SIGNOFF_DIR)/$(MEASURE_BLOCK)/layout/final.v \
+  TOP_SPEF=$(call signoff_spef,$(MEASURE_TOP),$(2)) BLOCK_SPEF=$(call signoff_spef,$(MEASURE_BLOCK),$(2)) \
+  TOP_REPORT=$(SIGNOFF_DIR)/$(MEASURE_TOP)/report.json \
+  BLOCK_REPORT=$(SIGNOFF_DIR)/$(MEASURE_BLOCK)/report.json
+
+# Every mode and corner runs, and any miss fails the target at the end
+measure-flat:
+	@mkdir -p $(MEASURE_DIR)/flat
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call measure_run,flat_timing.tcl,\
+	  $(MEASURE_DIR)/flat/$(mode)_$(corner).log,Flat timing,$(call flat_session,$(mode),$(corner))) \
+	  || failed=1;)) \
+	exit $$failed
