@@ -27,7 +27,7 @@ module chain_select #(
   input  logic [17:0]                  stepped_window_base,
   input  logic [17:0]                  stepped_stage_room,
   input  logic [W-1:0][LANE_BITS-1:0]  stepped_step,
-  input  logic [W-1:0][LANE_BITS-1:0]  stepped_step2,
+  input  logic                         decode_empty,
 
   // chained window for issue
   output logic                         chain_valid,
@@ -156,11 +156,11 @@ module chain_select #(
   // tags and its last one is reached after 2^(LANE_BITS-1) steps.
   localparam int LEVELS = LANE_BITS - 1;
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     logic [W-1:0][LANE_BITS-1:0] jump;
 
-    if (level == 1) begin : g_first
-      assign jump = stepped_step2;
+    if (level == 0) begin : g_first
+      assign jump = stepped_step;
     end
     else begin : g_double
       always_comb begin
@@ -248,7 +248,7 @@ module chain_select #(
 
   // With nothing between the aligner and issue, the next window lies wholly
   // inside literal data, so its look-ahead bytes are never decoded.
-  assign literal_through = !stepped_valid && !chain_valid && skipping;
+  assign literal_through = decode_empty && !chain_valid && skipping;
 
   // The first window of a chunk starts after the preamble, which enters the
   // carry as the window enters issue.

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module dcmp_engine #(
-  parameter int PARSE_WIDTH = 16
+  parameter int PARSE_WIDTH = 8
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

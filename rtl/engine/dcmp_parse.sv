@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// dcmp_parse.sv    Engine parse half: input, staging, decode, issue
+// dcmp_parse.sv    Engine parse half with input, staging, decode and issue
 // ---------------------------------------------------------------------------
 
 module dcmp_parse #(
@@ -244,7 +244,7 @@ module dcmp_parse #(
   logic [17:0]                 stepped_window_base;
   logic [17:0]                 stepped_stage_room;
   logic [W-1:0][LANE_BITS-1:0] stepped_step;
-  logic [W-1:0][LANE_BITS-1:0] stepped_step2;
+  logic                        decode_empty;
 
   parse_decode #(
     .PARSE_WIDTH (PARSE_WIDTH)
@@ -274,7 +274,7 @@ module dcmp_parse #(
     .stepped_window_base  (stepped_window_base),
     .stepped_stage_room   (stepped_stage_room),
     .step                 (stepped_step),
-    .step2                (stepped_step2)
+    .decode_empty         (decode_empty)
   );
 
   // -------------------------------------------------------------------------
@@ -330,7 +330,7 @@ module dcmp_parse #(
     .stepped_window_base   (stepped_window_base),
     .stepped_stage_room    (stepped_stage_room),
     .stepped_step          (stepped_step),
-    .stepped_step2         (stepped_step2),
+    .decode_empty          (decode_empty),
     .chain_valid           (chain_valid),
     .chain_take            (chain_take),
     .chain_begin           (chain_begin),
@@ -458,7 +458,7 @@ module dcmp_parse #(
     .plan_end              (plan_end)
   );
 
-  assign pipeline_idle = blocks_done && !block_valid && !stepped_valid && !chain_valid && !plan_valid;
+  assign pipeline_idle = blocks_done && !block_valid && decode_empty && !chain_valid && !plan_valid;
 
   parse_slice_build #(
     .PARSE_WIDTH (PARSE_WIDTH)

@@ -165,8 +165,24 @@ module engine_input #(
     end
   end
 
+  // Reset, so that the limits below are known from power-up in every
+  // simulation of the netlist.
   always_ff @(posedge clk) begin
-    if (header_valid) begin
+    if (!rst_n) begin
+      chunk_compressed <= 1'b0;
+      payload_length <= '0;
+      block_total <= '0;
+      last_block_length <= '0;
+      line_total <= '0;
+      line_final <= '0;
+      beat_total <= '0;
+      window_lines <= '0;
+      window_line_base <= '0;
+      window_base <= '0;
+      staged_length <= '0;
+      reserved_beats <= '0;
+    end
+    else if (header_valid) begin
       chunk_compressed <= header_compressed;
       payload_length <= header_payload;
       block_total <= 21'((payload_wide + 25'(PARSE_WIDTH - 1)) >> LANE_BITS);

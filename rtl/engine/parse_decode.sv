@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// parse_decode.sv    Next-tag steps at every offset and first jump
+// parse_decode.sv    Parse window hold and next-tag steps
 // ---------------------------------------------------------------------------
 
 module parse_decode #(
@@ -37,8 +37,74 @@ module parse_decode #(
   output logic [17:0]                  stepped_window_base,
   output logic [17:0]                  stepped_stage_room,
   output logic [W-1:0][LANE_BITS-1:0]  step,
-  output logic [W-1:0][LANE_BITS-1:0]  step2
+  output logic                         decode_empty
 );
+
+  // -------------------------------------------------------------------------
+  // Window hold
+  // -------------------------------------------------------------------------
+
+  // A window formed while the stepped register cannot take it waits here.
+  // The aligner then sees a registered take, and the late release of the
+  // chain stage reaches only the two registers of this module.
+  logic                     held_valid;
+  logic [8*BLOCK_BYTES-1:0] held_bytes;
+  logic                     held_first;
+  logic                     held_last;
+  logic [LANE_BITS:0]       held_length;
+  logic [LANE_BITS+3:0]     held_tag_room;
+  logic [17:0]              held_literal_room;
+  logic [17:0]              held_window_base;
+  logic [17:0]              held_stage_room;
+  logic                     accept;
+  logic                     hold_load;
+  logic                     hold_enable;
+  logic                     hold_clock;
+
+  assign block_take = !held_valid;
+  assign accept = !stepped_valid || stepped_take;
+  assign hold_load = !held_valid && block_valid && !accept;
+  assign hold_enable = hold_load || !rst_n;
+  assign decode_empty = !held_valid && !stepped_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end
+    else if (flush) begin
+      held_valid <= 1'b0;
+    end
+    else if (held_valid) begin
+      held_valid <= !accept;
+    end
+    else begin
+      held_valid <= hold_load;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    held_bytes <= block_bytes;
+    held_first <= block_first;
+    held_last <= block_last;
+    held_length <= block_length;
+    held_tag_room <= block_tag_room;
+    held_literal_room <= block_literal_room;
+    held_window_base <= block_window_base;
+    held_stage_room <= block_stage_room;
+  end
+
+  logic                     source_valid;
+  logic [8*BLOCK_BYTES-1:0] source_bytes;
+
+  assign source_valid = held_valid || block_valid;
+  assign source_bytes = held_valid ? held_bytes : block_bytes;
 
   // -------------------------------------------------------------------------
   // Step of every offset
@@ -47,24 +113,16 @@ module parse_decode #(
   // Only the next-tag offset is decoded here; the decoders of the chain
   // stage give the element fields one cycle later.
   logic [W-1:0][LANE_BITS-1:0] step_d;
-  logic [W-1:0][LANE_BITS-1:0] step2_d;
 
   for (genvar offset = 0; offset < W; offset++) begin : g_step
     parse_tag_step #(
       .PARSE_WIDTH (PARSE_WIDTH),
       .OFFSET      (offset)
     ) u_step (
-      .tag_bytes   (block_bytes[8*offset +: 16]),
-      .length_high (block_bytes[8*offset + 16 +: 24]),
+      .tag_bytes   (source_bytes[8*offset +: 16]),
+      .length_high (source_bytes[8*offset + 16 +: 24]),
       .step        (step_d[offset])
     );
-  end
-
-  // First pointer jump: two elements from every offset
-  always_comb begin
-    for (int offset = 0; offset < W; offset++) begin
-      step2_d[offset] = step_d[step_d[offset]];
-    end
   end
 
   // -------------------------------------------------------------------------
@@ -75,8 +133,7 @@ module parse_decode #(
   logic load_enable;
   logic load_clock;
 
-  assign block_take = !stepped_valid || stepped_take;
-  assign load = block_take && block_valid;
+  assign load = accept && source_valid;
   assign load_enable = load || !rst_n;
 
   always_ff @(posedge clk) begin
@@ -86,8 +143,8 @@ module parse_decode #(
     else if (flush) begin
       stepped_valid <= 1'b0;
     end
-    else if (block_take) begin
-      stepped_valid <= block_valid;
+    else if (accept) begin
+      stepped_valid <= source_valid;
     end
   end
 
@@ -99,16 +156,15 @@ module parse_decode #(
   );
 
   always_ff @(posedge load_clock) begin
-    stepped_bytes <= block_bytes;
-    stepped_first <= block_first;
-    stepped_last <= block_last;
-    stepped_length <= block_length;
-    stepped_tag_room <= block_tag_room;
-    stepped_literal_room <= block_literal_room;
-    stepped_window_base <= block_window_base;
-    stepped_stage_room <= block_stage_room;
+    stepped_bytes <= source_bytes;
+    stepped_first <= held_valid ? held_first : block_first;
+    stepped_last <= held_valid ? held_last : block_last;
+    stepped_length <= held_valid ? held_length : block_length;
+    stepped_tag_room <= held_valid ? held_tag_room : block_tag_room;
+    stepped_literal_room <= held_valid ? held_literal_room : block_literal_room;
+    stepped_window_base <= held_valid ? held_window_base : block_window_base;
+    stepped_stage_room <= held_valid ? held_stage_room : block_stage_room;
     step <= step_d;
-    step2 <= step2_d;
   end
 
 endmodule
