@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Engine partition settings by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+set target_utilization  0.52
+set aspect_ratio        1.0
+set window_macro        fakeram_256x128
+set macro_columns       8
+set site_name           asap7sc7p5t
+set row_height          0.270
+set site_width          0.054
+set core_margin         1.080
+set frozen_core         {}
+
+# Widths are multiples of 0.432 um, a whole number of sites and of the
+# M3 and M5 track pitches, so that pins stay on the top's tracks.
+set placement_grid      0.432
+
+# Scan flops are counted exactly from the netlist. The clock tree, hold
+# buffers on the macro inputs and timing repair are allowed 20% of the
+# scanned cell area until a routed run measures them.
+set growth_tree_repair  1.20
+
+set pin_layer           M5
+set pin_overflow_layer  M3
+set pin_pitch           0.192
+set port_band           10.800
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25.0
+set macro_halo          2.160
+set channel_density     40
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+set supply_pin_layer    M6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+set place_density       0.60
+set setup_margin        70.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+set scan_chains         8
+set scan_port_offset    0
+set scan_port_side      north
+set scan_lockup_cell    DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+set abstract_layers     {M1 M2 M3 M4 M5 M6}

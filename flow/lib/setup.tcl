@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Libraries, block settings and stage database handling
+# ----------------------------------------------------------------------
+
+set design       $::env(DESIGN)
+set flow_dir     [file normalize [file join [file dirname [info script]] ..]]
+set tech_dir     $::env(TECH_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set stage_dir    $::env(STAGE_DIR)
+set sdc_file     $::env(SDC_FILE)
+file mkdir $stage_dir
+
+proc read_list {path} {
+  set items {}
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend items $line
+    }
+  }
+  close $channel
+  return $items
+}
+
+# Block settings
+set extra_lefs {}
+set extra_libs [dict create slow {} fast {}]
+source $flow_dir/$design/setup.tcl
+
+# Corners
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat [read_list $tech_dir/lib_$corner.txt] [dict get $extra_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  source $::tech_dir/layer_rc.tcl
+  foreach pattern [read_list $::tech_dir/dont_use.txt] {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc load_stage {stage} {
+  read_db $::stage_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db  $::stage_dir/$stage.odb
+  write_def $::stage_dir/$stage.def
+  puts "stage $stage saved in $::stage_dir"
+}
