@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------
+# dcmp_cluster_shift.sdc    Cluster top constraints, scan shift mode
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+# Both clocks come from one source with rising edges aligned and run at
+# the shift rate, so their paths are timed as synchronous.
+set core_period 10000
+set csr_period  10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name csr_clk  -period $csr_period  [get_ports csr_clk]
+
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 56 [get_clocks csr_clk]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk csr_clk}]
+
+# Paths between the two clocks carry the larger setup uncertainty in both
+# directions, since the jitter of csr_clk counts at either end.
+set_clock_uncertainty -setup 56 -from [get_clocks core_clk] -to [get_clocks csr_clk]
+set_clock_uncertainty -setup 56 -from [get_clocks csr_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  8  -from [get_clocks core_clk] -to [get_clocks csr_clk]
+set_clock_uncertainty -hold  8  -from [get_clocks csr_clk]  -to [get_clocks core_clk]
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# Scan shift mode: the scan enable is held high, so every scan flop takes
+# its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ======================================================================
+# On-chip variation
+# ======================================================================
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ======================================================================
+# Port electrical environment
+# ======================================================================
+
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# The functional ports keep their functional budgets at the shift period.
+# Times count from the mean clock arrival at the registers once the tree
+# is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set csr  [at_mean_arrival csr_clk]
+
+# Ingress
+set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay  {*}$core -max 420 $ingress_inputs
+set_input_delay  {*}$core -min 0   $ingress_inputs
+set_output_delay {*}$core -max 420 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0   [get_ports s_axis_tready]
+
+# Egress
+set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid m_axis_tid[*] m_axis_tuser[*]}]
+set_output_delay {*}$core -max 609 $egress_outputs
+set_output_delay {*}$core -min 0   $egress_outputs
+set_input_delay  {*}$core -max 609 [get_ports m_axis_tready]
+set_input_delay  {*}$core -min 0   [get_ports m_axis_tready]
+
+# Register slave on csr_clk
+set axil_inputs  [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+                             s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+                             s_axil_rvalid s_axil_rresp[*] s_axil_rdata[*]}]
+set_input_delay  {*}$csr -max 750 $axil_inputs
+set_input_delay  {*}$csr -min 0   $axil_inputs
+set_output_delay {*}$csr -max 750 $axil_outputs
+set_output_delay {*}$csr -min 0   $axil_outputs
+
+# Resets, half of their own clock
+set_input_delay  {*}$core -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
+set_input_delay  {*}$core -min 0                           [get_ports core_rst_n]
+set_input_delay  {*}$csr  -max [expr {0.5 * $csr_period}]  [get_ports csr_rst_n]
+set_input_delay  {*}$csr  -min 0                           [get_ports csr_rst_n]
+
+# Scan, half of the shift period
+set_input_delay  {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -min 0                           [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0                           [get_ports {scan_out[*]}]
