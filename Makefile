@@ -120,6 +120,7 @@ sim: sim-all
 # ======================================================================
 
 include $(FLOW_DIR)/flow.mk
+include $(FLOW_DIR)/route.mk
 
 # ======================================================================
 # Measurements of the targets that sign-off does not measure
@@ -221,7 +222,7 @@ early-$(1): $(2)
 
 # Lock, design and bench
 lock-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).bench
 endef
 
 # The engine is judged early on its placed layout, the top on its
@@ -236,12 +237,17 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level))
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci
-ci: $(foreach level,$(LEVELS),lock-$(level))
+.PHONY: ci model-test
+ci: model-test $(foreach level,$(LEVELS),lock-$(level))
 	$(MAKE) pnr-engine
 	$(MAKE) equiv
 	$(MAKE) early-dcmp_engine early-dcmp_cluster
 	$(MAKE) pnr-check
+
+# Reference model against the Snappy library, and the case files against
+# a fresh run of their generator
+model-test:
+	python3 -m pytest -q tests/test_model.py
 
 # ======================================================================
 # Housekeeping

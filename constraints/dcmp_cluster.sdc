@@ -92,3 +92,12 @@ set_input_delay  {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_en s
 set_input_delay  {*}$core -min 0                           [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0                           [get_ports {scan_out[*]}]
+
+# Scan data carries nothing in this mode: scan_en is held low, so every scan
+# flop selects its functional input. The engine's equivalence proof (placed
+# netlist against the RTL, scan_en at 0, scan ports removed) shows that scan
+# data reaches no functional state. The engine's timing view keeps its
+# scan_in arcs because a view has no mode, so the setup check on scan data
+# is dropped here; hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
