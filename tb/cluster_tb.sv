@@ -190,6 +190,7 @@ module cluster_tb;
   longint        bytes_in_history [HISTORY];
   longint        bytes_out_history [HISTORY];
   longint        chunks_history [HISTORY];
+  longint        chunks_peak = 0;
   longint        errors_history [HISTORY];
   bit            chunk_error_seen = 1'b0;
   bit            parse_error_seen = 1'b0;
@@ -378,6 +379,7 @@ module cluster_tb;
     bytes_in_history[cycle % HISTORY] = bytes_in_total;
     bytes_out_history[cycle % HISTORY] = bytes_out_total;
     chunks_history[cycle % HISTORY] = chunks_total;
+    if (chunks_total > chunks_peak) chunks_peak = chunks_total;
     errors_history[cycle % HISTORY] = errors_total;
   end
 
@@ -1470,12 +1472,13 @@ module cluster_tb;
     mixed_traffic(8);
     repeat (2000) @(negedge core_clk);
     for (int offset = 0; offset < 8; offset++) begin
-      longint chunks_before;
-      chunks_before = chunks_total;
+      // Chunks may still leave until the reset reaches the counters, so the
+      // bound is the most seen before the bench's own count is cleared
+      chunks_peak = chunks_total;
       start_core_reset(offset, offset % 2, 1'b1);
       axil_read(CHUNKS_ADDRESS, data, response);
       wait_background();
-      if (response !== OKAY || (data !== 32'h0 && data > chunks_before[31:0])) begin
+      if (response !== OKAY || (data !== 32'h0 && data > chunks_peak[31:0])) begin
         fail($sformatf("CHUNKS read with a core reset after %0d cycles: %0d, response %b", offset, data, response));
       end
       mixed_traffic(1);
