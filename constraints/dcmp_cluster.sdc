@@ -81,8 +81,11 @@ set_input_delay  {*}$csr -min 0   $axil_inputs
 set_output_delay {*}$csr -max 750 $axil_outputs
 set_output_delay {*}$csr -min 0   $axil_outputs
 
-# Resets, half of their own clock
-set_input_delay  {*}$core -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
+# Resets. The core reset comes from the chip's reset synchronizer beside
+# the south edge, so a quarter of core_clk is outside and the rest carries
+# it along the spine to the port blocks at the west and east edges. The
+# register reset keeps half of csr_clk.
+set_input_delay  {*}$core -max [expr {0.25 * $core_period}] [get_ports core_rst_n]
 set_input_delay  {*}$core -min 0                           [get_ports core_rst_n]
 set_input_delay  {*}$csr  -max [expr {0.5 * $csr_period}]  [get_ports csr_rst_n]
 set_input_delay  {*}$csr  -min 0                           [get_ports csr_rst_n]

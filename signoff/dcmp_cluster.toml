@@ -13,10 +13,11 @@ synth = "build/synth/dcmp_cluster/synth.v"
 def   = "build/pnr/dcmp_cluster/final.def"
 gds   = "build/pnr/dcmp_cluster/final.gds"
 
-# Resets and scan, half of their own clock
+# Resets and scan: the core reset a quarter of core_clk, the rest half of
+# their own clock
 [[timing.port]]
 name      = "core_rst_n"
-input_pct = [0, 50]
+input_pct = [0, 25]
 
 [[timing.port]]
 name      = "csr_rst_n"
