@@ -10,6 +10,7 @@ PNR_DIR      ?= $(BUILD)/pnr
 SYNTH_DIR    ?= $(BUILD)/synth
 SDC_DIR      ?= constraints
 CHECKS_DIR   ?= checks
+VIEWS_DIR    ?= $(BUILD)/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include $(TOOLS_DIR)/pnr/pnr.mk
@@ -25,7 +26,7 @@ PNR_COMMON := $(FLOW_DIR)/lib/setup.tcl $(PNR_TECH)
 # pnr_env: block. Paths and the block that the stage scripts read.
 pnr_env = DESIGN=$(1) TECH_DIR=$(abspath $(TECH_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
   STAGE_DIR=$(abspath $(PNR_DIR)/$(1)) SDC_FILE=$(abspath $(SDC_DIR)/$(1).sdc) \
-  NETLIST=$(abspath $(SYNTH_DIR)/$(1)/synth.v) ABSTRACT_DIR=$(abspath $(PNR_DIR)/abstract)
+  NETLIST=$(abspath $(SYNTH_DIR)/$(1)/synth.v) ENGINE_VIEWS_DIR=$(abspath $(VIEWS_DIR)/dcmp_engine)
 
 # pnr_stage: block, stage, inputs. Each stage reads the database of the
 # one before it, so make restarts from the first stage whose inputs
@@ -55,13 +56,9 @@ $(eval $(call pnr_stage,dcmp_engine,place_global,$(ENGINE)/pdn.odb $(FLOW_DIR)/l
 $(eval $(call pnr_stage,dcmp_engine,place_repair,$(ENGINE)/place_global.odb))
 $(eval $(call pnr_stage,dcmp_engine,place_detail,$(ENGINE)/place_repair.odb $(FLOW_DIR)/lib/flow_checks.tcl))
 
-# Engine abstract for the top, from the placed engine until it is routed
-ABSTRACT := $(PNR_DIR)/abstract/dcmp_engine.lef
-$(ABSTRACT): $(ENGINE)/place_detail.odb $(FLOW_DIR)/lib/abstract.tcl
-	@mkdir -p $(PNR_DIR)/abstract
-	@echo "dcmp_engine: abstract"
-	@$(call pnr_env,dcmp_engine) $(call pnr_run,$(FLOW_DIR)/lib/abstract.tcl,$(PNR_DIR)/abstract/dcmp_engine.log) || \
-	{ echo "dcmp_engine: abstract failed, see $(PNR_DIR)/abstract/dcmp_engine.log"; exit 1; }
+# Routed engine views that the top reads, from the stages after placement
+ENGINE_VIEW_FILES := $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef \
+  $(VIEWS_DIR)/dcmp_engine/dcmp_engine_slow.lib $(VIEWS_DIR)/dcmp_engine/dcmp_engine_fast.lib
 
 # ----------------------------------------------------------------------
 # Cluster top
@@ -69,7 +66,7 @@ $(ABSTRACT): $(ENGINE)/place_detail.odb $(FLOW_DIR)/lib/abstract.tcl
 CLUSTER := $(PNR_DIR)/dcmp_cluster
 
 $(eval $(call pnr_stage,dcmp_cluster,floorplan,$(SYNTH_DIR)/dcmp_cluster/synth.v $(SDC_DIR)/dcmp_cluster.sdc \
-  $(FLOW_DIR)/dcmp_cluster/floorplan.tcl $(FLOW_DIR)/lib/scan_swap.tcl $(ABSTRACT)))
+  $(FLOW_DIR)/dcmp_cluster/floorplan.tcl $(FLOW_DIR)/lib/scan_swap.tcl $(ENGINE_VIEW_FILES)))
 $(eval $(call pnr_stage,dcmp_cluster,pdn,$(CLUSTER)/floorplan.odb $(FLOW_DIR)/dcmp_cluster/pdn.tcl))
 $(eval $(call pnr_stage,dcmp_cluster,place_global,$(CLUSTER)/pdn.odb $(FLOW_DIR)/lib/scan_stitch.tcl \
   $(FLOW_DIR)/lib/flow_checks.tcl))
@@ -79,14 +76,13 @@ $(eval $(call pnr_stage,dcmp_cluster,place_detail,$(CLUSTER)/place_repair.odb $(
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
-.PHONY: pnr-engine pnr-engine-global pnr-abstract pnr-cluster pnr-check pnr-pictures pnr-report pnr-report-cluster
+.PHONY: pnr-engine pnr-engine-global pnr-cluster pnr-check pnr-pictures pnr-report pnr-report-cluster
 $(foreach stage,$(PNR_STAGES),$(eval .PHONY: pnr-dcmp_engine-$(stage) pnr-dcmp_cluster-$(stage)))
 $(foreach stage,$(PNR_STAGES),$(eval pnr-dcmp_engine-$(stage): $(ENGINE)/$(stage).odb))
 $(foreach stage,$(PNR_STAGES),$(eval pnr-dcmp_cluster-$(stage): $(CLUSTER)/$(stage).odb))
 
 pnr-engine-global: $(ENGINE)/place_global.odb
 pnr-engine: $(ENGINE)/place_detail.odb
-pnr-abstract: $(ABSTRACT)
 pnr-cluster: $(CLUSTER)/place_detail.odb
 
 # Placed timing and congestion
@@ -107,7 +103,7 @@ pnr-check: $(ENGINE)/place_detail.odb
 	  --lefs $(TECH_DIR)/lef.txt --settings $(FLOW_DIR)/dcmp_engine/setup.tcl
 	@if [ -f $(CLUSTER)/placed.def ]; then \
 	  python3 $(CHECKS_DIR)/floorplan_check.py --block dcmp_cluster --def $(CLUSTER)/placed.def \
-	    --lefs $(TECH_DIR)/lef.txt --extra-lef $(ABSTRACT) \
+	    --lefs $(TECH_DIR)/lef.txt --extra-lef $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef \
 	    --settings $(FLOW_DIR)/dcmp_cluster/setup.tcl; \
 	fi
 
@@ -118,4 +114,4 @@ PICTURE = TECH_DIR=$(abspath $(TECH_DIR)) EXTRA_LEFS="$(2)" DEF_FILE=$(abspath $
 pnr-pictures:
 	$(call PICTURE,$(ENGINE)/place_detail.def,,0.2)
 	@if [ -f $(CLUSTER)/place_detail.def ]; then \
-	  $(call PICTURE,$(CLUSTER)/place_detail.def,$(abspath $(ABSTRACT)),0.25); fi
+	  $(call PICTURE,$(CLUSTER)/place_detail.def,$(abspath $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef),0.25); fi

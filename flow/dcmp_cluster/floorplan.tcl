@@ -115,6 +115,19 @@ if {$placed != [llength [get_ports *]]} {
 }
 
 # ----------------------------------------------------------------------
+# Engine rows
+# ----------------------------------------------------------------------
+# Logic stays in the spine. Cells that spread into the margins and the
+# channels of the engine rows draw the spine's wires round the engine
+# corners next to the ingress and egress pins, where detailed routing
+# then fails to close. The caps go before legalization.
+set core_top [expr {$die_height - $core_margin}]
+create_blockage -region [list $core_margin $core_margin [expr {$die_width - $core_margin}] $spine_bottom] \
+  -max_density $row_density
+create_blockage -region [list $core_margin $spine_top [expr {$die_width - $core_margin}] $core_top] \
+  -max_density $row_density
+
+# ----------------------------------------------------------------------
 # Spine units
 # ----------------------------------------------------------------------
 # The units at the pins are kept in their part of the spine during global

@@ -5,14 +5,15 @@
 # ----------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------
-# Until the engine is routed, the top reads the abstract and the slow
-# timing view of the placed engine, for both corners.
+# The top reads the routed engine's abstract and its timing view of each
+# corner, written with that corner alone, so that the tree clocks every
+# engine's core_clk by that corner's insertion delay.
 set engine_master       dcmp_engine
-set engine_lef          $::env(ABSTRACT_DIR)/dcmp_engine.lef
-set engine_lib          $::env(ABSTRACT_DIR)/dcmp_engine_slow.lib
+set engine_views        $::env(ENGINE_VIEWS_DIR)
+set engine_lef          $engine_views/dcmp_engine.lef
 lappend extra_lefs      $engine_lef
-dict set extra_libs slow [list $engine_lib]
-dict set extra_libs fast [list $engine_lib]
+dict set extra_libs slow [list $engine_views/dcmp_engine_slow.lib]
+dict set extra_libs fast [list $engine_views/dcmp_engine_fast.lib]
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -40,6 +41,7 @@ set ver_pin_layers      {M5 M3}
 set tap_cell            TAPCELL_ASAP7_75t_R
 set tap_distance        25.0
 set macro_halo          1.080
+set row_density         10
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -14,6 +14,10 @@ set clock_max_skew       30.0
 set early_clock_masters  fakeram_256x128
 set early_clock_latency  -90.0
 
+# The engine has one clock
+set following_clocks     {}
+set follow_tolerance     10.0
+
 # Hold repair keeps a few picoseconds in hand, because hold inside the
 # engine reads worse in flat timing with the top than alone.
 set hold_margin          5.0

@@ -77,6 +77,26 @@ set row_pitch    [expr {$row_height * ceil($macro_height / $row_height)}]
 set channel      [expr {$column_pitch - $macro_width}]
 puts "macros: column pitch [format %.3f $column_pitch] um, pin channel [format %.3f $channel] um"
 
+# The macro pins are small squares on M4 along the west edge, and the
+# router reaches them only with their centres on M4 tracks. Each macro
+# therefore goes up to the next place where that holds.
+set macro_master [[$block findInst [lindex $macros 0]] getMaster]
+foreach mterm [$macro_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set macro_pin_layer [$pin_shape getTechLayer]
+set pin_centre      [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+lassign [[$block findTrackGrid $macro_pin_layer] getGridPatternY 0] track_origin track_count track_step
+puts "macros: pins on [$macro_pin_layer getName], centre [expr {$pin_centre / double($dbu)}] um up, tracks every [expr {$track_step / double($dbu)}] um"
+
+proc on_pin_tracks {y} {
+  set offset [expr {($y + $::pin_centre - $::track_origin) % $::track_step}]
+  expr {$offset ? $y + $::track_step - $offset : $y}
+}
+
 foreach name $macros {
   set bank   [lsearch -exact $macros $name]
   set row    [expr {$bank / $macro_columns}]
@@ -93,6 +113,7 @@ foreach name $macros {
   if {$row == 0} {
     set y $core_ly
   }
+  set y [expr {([on_pin_tracks [expr {round($y * $dbu)}]]) / double($dbu)}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 

@@ -54,8 +54,3 @@ set scan_chains         8
 set scan_port_offset    0
 set scan_port_side      north
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
-
-# ----------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------
-set abstract_layers     {M1 M2 M3 M4 M5 M6}

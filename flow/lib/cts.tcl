@@ -50,7 +50,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $report_dir/cts_tree.rpt
 
-# Lead of each macro clock on its input registers
+# ----------------------------------------------------------------------
+# Clocks that follow another
+# ----------------------------------------------------------------------
+# A clock of the same source as a later clock, whose registers exchange
+# data with that clock's, gets buffers at its root until the mean clock
+# arrival at its registers meets the later clock's, at the slow corner.
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -59,6 +64,34 @@ proc clock_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
+proc mean_register_arrival {clock scene} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    clock_arrival $pin $scene
+  }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+foreach {follower leader} $following_clocks {
+  set target [mean_register_arrival $leader slow]
+  set port   [lindex [get_property [get_clocks $follower] sources] 0]
+  set root   [$block findNet [get_full_name $port]]
+  set port_box [[lindex [$root getBTerms] 0] getBBox]
+  set location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) + 2.0}]]
+  set stages 0
+  while {[mean_register_arrival $follower slow] < $target - $follow_tolerance} {
+    if {[incr stages] > 100} {
+      error "$follower does not reach $leader with 100 buffers at its root"
+    }
+    insert_buffer -buffer_cell [lindex $clock_cells 0] -net [get_nets [$root getName]] -location $location \
+      -buffer_name ${follower}_delay
+    estimate_parasitics -placement
+  }
+  puts "$follower: $stages buffers at the root, registers at [format %.1f [mean_register_arrival $follower slow]] ps\
+    against [format %.1f $target] ps of $leader"
+}
+
+# Lead of each macro clock on its input registers
 proc input_register_arrival {pin scene} {
   set macro  [get_cells -of_objects $pin]
   set inputs [get_pins -of_objects $macro -filter "direction == input"]
@@ -94,22 +127,14 @@ report_clock_latency > $report_dir/cts_latency.rpt
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+source $flow_dir/lib/repair_cells.tcl
+
 set cts_setup_margin 45.0
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 
-# Hold is repaired with the delay cells alone, at both corners. Every
-# other buffer is barred for that step only.
-set hold_cells [read_list $tech_dir/hold_cells.txt]
-set other_buffers [lmap cell [get_lib_cells *] {
-  set name [get_name $cell]
-  if {![get_property $cell is_buffer] || $name in $hold_cells} continue
-  set cell
-}]
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-unset_dont_use $other_buffers
-read_constraints
+# Hold at both corners, with the delay cells
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -118,42 +143,17 @@ global_connect
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
-# Delay cells in front of the macro inputs
-proc driver_inst {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-set macro_delay_cells 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set driver [driver_inst $iterm]
-    while {$driver ne "NULL" && [[$driver getMaster] getName] in $hold_cells} {
-      incr macro_delay_cells
-      set driver [driver_inst [lindex [lmap pin [$driver getITerms] {
-        if {![$pin isInputSignal]} continue
-        set pin
-      }] 0]]
-    }
-  }
-}
-set all_delay_cells [llength [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $hold_cells} continue
-  set inst
-}]]
-puts "delay cells: $all_delay_cells, of them on macro inputs: $macro_delay_cells"
+report_delay_cells
 
 report_design_area
+set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]] -filter "direction == input"]
+if {[llength $macro_inputs]} {
+  report_checks -path_delay min -scenes fast -to $macro_inputs -group_path_count 10 -endpoint_path_count 1 \
+    > $report_dir/cts_macro_hold.rpt
+}
 foreach scene {slow fast} {
   puts "scene $scene"
   report_clock_skew -scenes $scene

@@ -34,20 +34,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+source $flow_dir/lib/repair_cells.tcl
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 
-# Hold is repaired with the delay cells alone, as after the tree
-set hold_cells [read_list $tech_dir/hold_cells.txt]
-set other_buffers [lmap cell [get_lib_cells *] {
-  if {![get_property $cell is_buffer] || [get_name $cell] in $hold_cells} continue
-  set cell
-}]
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-unset_dont_use $other_buffers
-read_constraints
+# Hold at both corners, with the delay cells
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -68,6 +62,7 @@ if {$antenna_faults > 0} {
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
+report_delay_cells
 report_design_area
 report_clock_latency > $report_dir/route_global_latency.rpt
 report_worst_slack -max

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------
+# route.mk    Physical flow stages, clock tree to hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS_DIR ?= $(BUILD)/views
+PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+include $(TOOLS_DIR)/pnr/route.mk
+
+ROUTE_STAGES := cts route_global route_detail final
+ROUTE_COMMON  = $(PNR_COMMON) $(TECH_DIR)/cts_cells.txt $(TECH_DIR)/hold_cells.txt $(FLOW_DIR)/lib/repair_cells.tcl \
+                $(TOOLS_DIR)/pnr/route.mk
+
+# ----------------------------------------------------------------------
+# Stage rule
+# ----------------------------------------------------------------------
+# route_stage: block, stage, script, inputs. The stage's stamp holds the
+# hash of its inputs' content, so a database that was written again with
+# the same content starts no later stage.
+define route_stage
+$(PNR_DIR)/$(1)/$(2).sha: $(FLOW_DIR)/lib/$(3).tcl $(ROUTE_COMMON) $(FLOW_DIR)/$(1)/setup.tcl \
+  $(FLOW_DIR)/$(1)/clock.tcl $(4)
+	$$(call stamp_step,echo "$(1): $(2)" && start=$$$$(date +%s) && \
+	  { $(call pnr_env,$(1)) $(call route_run,$(FLOW_DIR)/lib/$(3).tcl,$(PNR_DIR)/$(1)/$(2).log) || \
+	    { echo "$(1): $(2) failed: see $(PNR_DIR)/$(1)/$(2).log"; exit 1; }; } && \
+	  { $(call pnr_check_log,$(PNR_DIR)/$(1)/$(2).log) || \
+	    { echo "$(1): $(2) has constraints that match nothing"; exit 1; }; } && \
+	  echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s")
+
+$(PNR_DIR)/$(1)/$(2).odb $(PNR_DIR)/$(1)/$(2).def: $(PNR_DIR)/$(1)/$(2).sha ;
+endef
+
+# route_level: block, placed database, extra GDS files, extra LEF files
+define route_level
+$(eval $(call route_stage,$(1),cts,cts,$(2)))
+$(eval $(call route_stage,$(1),route_global,route_global,$(PNR_DIR)/$(1)/cts.odb))
+$(eval $(call route_stage,$(1),route_detail,route_detail,$(PNR_DIR)/$(1)/route_global.odb))
+$(eval $(call route_stage,$(1),final,finish,$(PNR_DIR)/$(1)/route_detail.odb))
+
+$(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/final.spef: $(PNR_DIR)/$(1)/final.sha ;
+
+$(eval $(call gds_rule,$(PNR_DIR)/$(1),$(1),$(3),$(4)))
+
+# Abstract and timing views, each corner in a session of its own
+$(VIEWS_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/final.odb $(FLOW_DIR)/lib/views.tcl
+	@mkdir -p $$(@D)
+	VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) \
+	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1).lef.log)
+
+$(foreach corner,slow typical fast,$(eval $(call view_corner,$(1),$(corner))))
+
+.PHONY: route-$(1) views-files-$(1)
+route-$(1): $(PNR_DIR)/$(1)/final.gds
+views-files-$(1): $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib)
+$(foreach stage,$(ROUTE_STAGES),$(eval .PHONY: pnr-$(1)-$(stage))$(eval pnr-$(1)-$(stage): $(PNR_DIR)/$(1)/$(stage).sha))
+endef
+
+# gds_rule: folder, top, extra GDS files, extra LEF files. The layout is
+# streamed with the cells' own layouts, through the platform's layer map.
+define gds_rule
+$(1)/final.gds: $(1)/final.def $(FLOW_DIR)/lib/gds_merge.py $(TECH_DIR)/lef.txt $(TECH_DIR)/gds.txt $(3) $(4)
+	$(PYTHON) $(FLOW_DIR)/lib/gds_merge.py --def $$< --top $(2) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs $(TECH_DIR)/lef.txt --gds $(TECH_DIR)/gds.txt $(foreach file,$(3),--extra-gds $(file)) \
+	  $(foreach file,$(4),--extra-lef $(file)) --allow-empty 'fakeram_.*' --out $$@.part > $(1)/final.gds.log
+	mv $$@.part $$@
+endef
+
+# eco_level: block, extra GDS files, extra LEF files. The change runs on
+# the routed database and writes its layout to a folder of its own.
+define eco_level
+$(PNR_DIR)/$(1)_eco/final.sha: $(PNR_DIR)/$(1)/final.sha $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(1)/eco.tcl \
+  $(ROUTE_COMMON) $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/clock.tcl
+	$$(call stamp_step,echo "$(1): eco" && start=$$$$(date +%s) && \
+	  { $(call pnr_env,$(1)) STAGE_DIR=$(abspath $(PNR_DIR)/$(1)_eco) ECO_SOURCE_DIR=$(abspath $(PNR_DIR)/$(1)) \
+	    $(call route_run,$(FLOW_DIR)/lib/eco.tcl,$(PNR_DIR)/$(1)_eco/eco.log) || \
+	    { echo "$(1): eco failed: see $(PNR_DIR)/$(1)_eco/eco.log"; exit 1; }; } && \
+	  echo "$(1): eco took $$$$(( $$$$(date +%s) - start )) s")
+
+$(PNR_DIR)/$(1)_eco/final.odb $(PNR_DIR)/$(1)_eco/final.def $(PNR_DIR)/$(1)_eco/final.v \
+  $(PNR_DIR)/$(1)_eco/final.spef: $(PNR_DIR)/$(1)_eco/final.sha ;
+
+$(eval $(call gds_rule,$(PNR_DIR)/$(1)_eco,$(1),$(2),$(3)))
+endef
+
+# view_corner: block, corner
+define view_corner
+$(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final.spef $(FLOW_DIR)/lib/views.tcl \
+  $(FLOW_DIR)/$(1)/clock.tcl $(TECH_DIR)/lib_$(2).txt
+	@mkdir -p $$(@D)
+	VIEW=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) \
+	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1)_$(2).log)
+endef
+
+# ----------------------------------------------------------------------
+# Engine and cluster top
+# ----------------------------------------------------------------------
+ENGINE_VIEWS := $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef
+
+$(eval $(call route_level,dcmp_engine,$(ENGINE)/place_detail.odb,,))
+$(eval $(call route_level,dcmp_cluster,$(CLUSTER)/place_detail.odb,$(ENGINE)/final.gds,$(ENGINE_VIEWS)))
+
+$(eval $(call eco_level,dcmp_engine,,))
+$(eval $(call eco_level,dcmp_cluster,$(ENGINE)/final.gds,$(ENGINE_VIEWS)))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+.PHONY: route-engine route-cluster route-pictures eco-engine eco-cluster
+route-engine: route-dcmp_engine views-files-dcmp_engine
+route-cluster: route-dcmp_cluster views-files-dcmp_cluster
+eco-engine: $(PNR_DIR)/dcmp_engine_eco/final.gds
+eco-cluster: $(PNR_DIR)/dcmp_cluster_eco/final.gds
+
+# Layout pictures of the routed levels
+route-pictures: $(ENGINE)/final.def
+	$(call PICTURE,$(ENGINE)/final.def,,0.2)
+	@if [ -f $(CLUSTER)/final.def ]; then \
+	  $(call PICTURE,$(CLUSTER)/final.def,$(abspath $(ENGINE_VIEWS)),0.8); fi
