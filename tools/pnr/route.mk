@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# route.mk    Router command line for the stages after placement
+# ----------------------------------------------------------------------
+
+ROUTE_THREADS ?= 8
+
+# The router builds a clock latency set on a pin as skew of the tree
+# with this option of its own.
+ROUTE_CLOCK_SKEW := -latency_as_skew
+
+# route_run: script, log
+route_run = CLOCK_SKEW_OPTIONS='$(ROUTE_CLOCK_SKEW)' \
+  $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
