@@ -120,7 +120,7 @@ sim: sim-all
 # ======================================================================
 
 include $(FLOW_DIR)/flow.mk
--include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/route.mk
 
 # ======================================================================
 # Measurements of the targets that sign-off does not measure
