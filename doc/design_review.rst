@@ -16,101 +16,143 @@ the result. Later work that changes the architecture gets the same review.
 2 Findings
 ==========
 
-The design review's findings R1 to R10 and the second review's cases S1 to S4
-are listed in the following table, with the fix and the test or run that
-covers each. No test or run named here exists yet.
+The design review's findings R1 to R10, the second review's cases S1 to S4,
+and the staging-margin finding F1, found while the staging rule of the
+interface specification was written, are listed in the following table. Each
+row gives the fix and the test or run that covers it. The bench runs named
+here are runs of the engine and cluster testbenches, and every one of them
+passed in its latest recorded run (Rhinoceros-DCMP Run Log).
 
-==== ======================================== ======== ======================================== ==================================
-id   failing case                             severity fix or reason for none                   cover
-==== ======================================== ======== ======================================== ==================================
-R1   Beats granted from the east end through  serious  One merge node per column, a register    Cluster bench
-     one register per column return about 11           slice with a two-entry skid buffer, a    ``test=backpressure``, with
-     cycles later, so when ``m_axis_tready``           registered ready and weighted round      ``m_axis_tready`` low in long and
-     falls up to 9 granted beats have no               robin. Nothing is granted ahead.         random stretches at full load, and
-     place in the two-entry queue. Granting                                                     ``test=workload`` for the
-     only against free entries gives column 0                                                   throughput (test not yet written).
+==== ======================================== ======== ========================================== ==============================================
+id   failing case                             severity fix or reason for none                     cover
+==== ======================================== ======== ========================================== ==============================================
+R1   Beats granted from the east end through  serious  One merge node per column, a register      Cluster bench ``test=backpressure``, with
+     one register per column return about 11           slice with a two-entry skid buffer, a      ``m_axis_tready`` held low for up to 400
+     cycles later, so when ``m_axis_tready``           registered ready and weighted round robin. cycles, held high or toggling at random, on
+     falls up to 9 granted beats have no               Nothing is granted ahead.                  the cases ``back_to_back`` and
+     place in the two-entry queue. Granting                                                       ``errors_truncated``. Cluster bench
+     only against free entries gives column 0                                                     ``test=workload`` for the throughput.
      about 11.6 B a cycle.
-R2   A full 64 KiB chunk whose compressible   serious  The last 1 KiB of input goes to a tail   Engine bench
-     start is followed by an incompressible            buffer of flops, and only a chunk past   ``test=staging_bound``, with tails
-     tail needs 165 to about 1,000 bytes more          the staging bound ends with the overrun  at and past the bound, staging on
-     than the window when its input is staged          status. Staging off decodes every valid  and off (test not yet written).
-     in the window alone, so valid chunks              chunk. The exact rule guarantees 946
-     ended with an overrun.                            bytes, below the 1,012 of the reference
-                                                       encoder's worst element pair, so that
-                                                       extreme can still overrun and is
-                                                       resubmitted with staging off (open).
-R3   A 64-byte copy emits 16 bytes a cycle,   serious  The bound is defined on the copy's first Engine bench
-     so its last byte reached ``out_`` in              byte at ``out_``, 13 cycles after its    ``test=copy_latency``, copies of 4
-     cycle 14, a short copy that opened a              tag is at ``in_``, on an idle engine.    and of ``PARSE_WIDTH`` bytes
-     beat waited for the beat to fill, and             The pipeline takes 11 cycles, and the    inside one line and across two,
-     the packer read its data back from the            packer is fed from the output line       with the last byte of a 64-byte
-     window.                                           assembly.                                copy reported (test not yet
-                                                                                                written).
-R4   Offset-1 runs and offset-4 columns need  serious  Replicate and rotate for offsets below   Engine bench ``test=offsets``,
-     bytes produced in the same cycle, and a           16 with the phase carried across slices, run-length and record copies at
-     page of 32-byte records copied at offset          and about six output lines held in flops offsets 1, 2, 3, 4, 8, 15, 16, 17,
-     32 waited about six cycles for each               with forwarding from them and from the   32, 33, 48, 64, 80 and 96, checked
-     source line, 5.3 B a cycle an engine.             merge stage.                             exactly with a throughput figure
-                                                                                                for each (test not yet written).
-R5   A flop behind a clock gate whose enable  serious  Every clock gate is held open while its  Four-state run with no unknown
-     is cleared by reset keeps its old value           domain's reset is asserted, from the     control output after reset, and
-     through a synchronous reset, so a packer          same reset stage as its flops.           cluster and engine bench
-     valid flop could send a phantom beat                                                       ``test=resets`` from a random
-     after reset.                                                                               start at the minimum reset lengths
-                                                                                                (test not yet written).
-R6   An empty chunk produced no beat, so its  serious  A chunk with no output sends one beat    Engine bench ``test=errors`` and
-     sequence number never reached the                 with ``tkeep`` all low. The format       cluster bench ``test=corners``,
-     egress, and a copy whose offset exceeds           checks at issue end the chunk with a     both empty chunk types and every
-     the bytes produced waited forever. Eight          format error after draining its input.   malformed case, each followed by a
-     such chunks stopped the cluster.                                                           good chunk (test not yet written).
-R7   The engine's port registers are clocked  serious  The top's tree treats each engine clock  Flat timing across both levels,
-     later than the column registers by the            pin as a sink with the engine's          setup and hold at the slow and
-     engine's own tree. With an 85 ps offset,          insertion delay at each corner. Engine   fast corners in both modes, with
-     hold at the fast corner misses by about           inputs have a minimum input delay of 0   the top's hold buffer count in the
-     54 ps a bit, about 19,000 delay cells,            ps that the engine meets alone.          run record (not yet run).
+R2   A full 64 KiB chunk whose compressible   serious  The last 1 KiB of input goes to a tail     Engine bench ``test=staging``. Tails of
+     start is followed by an incompressible            buffer of flops, and only a chunk past the reference-encoder pairs within the bound
+     tail needs 165 to about 1,000 bytes more          staging bound ends with the overrun        decode exactly with staging on, a chunk past
+     than the window when its input is staged          status. Staging off decodes every valid    the bound overruns with staging on and decodes
+     in the window alone, so valid chunks              chunk. The bound that the exact rule       with staging off, and the cases ``r2_bound``,
+     ended with an overrun.                            guarantees is 946 bytes (F1).              ``r2_overrun_staging_on`` and
+                                                                                                  ``r2_overrun_staging_off`` are run.
+R3   A 64-byte copy emits 16 bytes a cycle,   serious  The bound is defined on the copy's first   Engine bench ``test=copy_latency``, copies of
+     so its last byte reached ``out_`` in              byte at ``out_``, 13 cycles after its tag  4 and ``PARSE_WIDTH`` bytes at offsets from 1
+     cycle 14, a short copy that opened a              is at ``in_``, on an idle engine. The      to 28 with one- and two-byte offset fields,
+     beat waited for the beat to fill, and             pipeline takes 11 cycles, and the packer   staging off for the bound and on for the
+     the packer read its data back from the            is fed from the output line assembly.      record, a 64-byte copy with its first and last
+     window.                                                                                      byte reported, and the case ``copy_latency``
+                                                                                                  (sources inside one line and across two). It
+                                                                                                  prints ``FIGURE copy_latency_cycles 10``.
+R4   Offset-1 runs and offset-4 columns need  serious  Replicate and rotate for offsets below 16  Engine bench ``test=offsets``, copies to
+     bytes produced in the same cycle, and a           with the phase carried across slices, and  16,384 bytes at offsets 1, 2, 3, 4, 8, 15, 16,
+     page of 32-byte records copied at offset          about six output lines held in flops with  17, 32, 33, 48, 64, 80 and 96, each failing
+     32 waited about six cycles for each               forwarding from them and from the merge    below 0.95 x ``PARSE_WIDTH`` bytes a cycle,
+     source line, 5.3 B a cycle an engine.             stage.                                     and the case ``r4_offsets``. The rate of
+                                                                                                  32-byte record copies at offsets 16 to 97 is
+                                                                                                  printed but not checked.
+R5   A flop behind a clock gate whose enable  serious  Every clock gate is held open while its    Engine bench ``test=reset``, resets of 7
+     is cleared by reset keeps its old value           domain's reset is asserted, from the same  cycles from random inputs, one longer, in
+     through a synchronous reset, so a packer          reset stage as its flops.                  mid-traffic, and a descriptor in the cycle
+     valid flop could send a phantom beat                                                         after ``in_free``. Cluster bench
+     after reset.                                                                                 ``test=reset``, a random start, each reset
+                                                                                                  alone in mid-traffic with an access at once,
+                                                                                                  both resets in either order, and a reset in
+                                                                                                  each of 8 cycles of a ``CTRL`` write, an
+                                                                                                  ``ERROR`` clear, a counter read and a register
+                                                                                                  read. The four-state simulation of each level,
+                                                                                                  in which no control output may be unknown
+                                                                                                  after reset.
+R6   An empty chunk produced no beat, so its  serious  A chunk with no output sends one beat with Engine bench ``test=corners`` (empty chunks of
+     sequence number never reached the                 ``tkeep`` all low. The format checks at    both types, one-byte chunks, every tag kind)
+     egress, and a copy whose offset exceeds           issue end the chunk with a format error    and ``test=errors`` (every format error, each
+     the bytes produced waited forever. Eight          after draining its input.                  followed by a good chunk). Cluster bench
+     such chunks stopped the cluster.                                                             ``test=streams`` with the cases ``tag_kinds``
+                                                                                                  and ``empty_and_small``.
+R7   The engine's port registers are clocked  serious  The top's tree treats each engine clock    Flat timing across both levels, setup and hold
+     later than the column registers by the            pin as a sink with the engine's insertion  at the slow and fast corners in both modes,
+     engine's own tree. With an 85 ps offset,          delay at each corner. Engine inputs have a with the top's hold buffer count. Not run,
+     hold at the fast corner misses by about           minimum input delay of 0 ps that the       because it needs the clock tree and routing of
+     54 ps a bit, about 19,000 delay cells,            engine meets alone.                        both levels.
      while each level passes alone.
-R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about   Engine hold report at the fast
-     engine has a 50 ps hold (55 ps derated)           40 ps ahead of the flops that drive      corner after the clock tree and
-     against about 31 ps of clock to output,           them, and hold repair is counted in the  after routing, with the delay
-     which would take 4,400 to 11,000 delay            outline before it is fixed.              cells on macro inputs counted (not
-     cells an engine and 60 to 150 ps of the                                                    yet run).
+R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold report at the fast corner after
+     engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and the clock tree and after routing, with the
+     against about 31 ps of clock to output,           hold repair is counted in the outline      delay cells on macro inputs counted. No
+     which would take 4,400 to 11,000 delay            before it is fixed.                        recorded run yet.
+     cells an engine and 60 to 150 ps of the
      bank request path.
-R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from             Cluster sign-off timing on those
-     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer paths (not yet run).
-     uncertainty.                                      and count and 300 ps from the queue
-                                                       flops to the pins.
-R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank     Cluster bench
-     priority, credits had to count flop               priority, the input buffer holds two     ``test=staging_rate``,
-     entries, 12 input beats an engine to              beats, and the credit is the reserved    back-to-back uncompressed and
-     stage at 64 B a cycle. With 4 beats the           staging space.                           compressed chunks to all eight
-     columns staged at 43 down to 21 B a                                                        engines with the ingress rate
-     cycle, and uncompressed chunks pulled                                                      printed, and ``test=workload``
-     the cluster below the target.                                                              (test not yet written).
-S1   A header gives 40,000 bytes but the      serious  The end of a packet ends the stream. A   Cluster bench ``test=truncated``,
-     packet ends after 10,000. The engine              cut inside a payload sends an abort beat packets cut at every kind of
-     waits for bytes that never come and               and the engine ends the chunk with a     place, each followed by a good
-     never becomes idle, or takes the next             format error. A cut inside a header, the packet (test not yet written).
-     packet's bytes into this chunk.                   CRC bytes or a skipped chunk is a parse
-                                                       error. Parsing restarts with the next
-                                                       packet.
-S2   Staging is cleared while an engine is    serious  The parser samples the staging enable    Cluster bench
-     100 beats into a staged 600-beat chunk.           once per chunk into the descriptor, and  ``test=staging_mode``, the staging
-     If the engine obeys at once, the beats            the engine keeps that mode and its       bit changed and ``csr_rst_n``
-     sent against its earlier credits                  credits to the chunk's end.              pulsed in the middle of staged
-     overflow the two-beat input buffer. A                                                      chunks (test not yet written).
-     register reset can change the bit in the
+R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from               Cluster sign-off timing on those paths, not
+     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   yet run. The first placement of the top meets
+     uncertainty.                                      and count and 300 ps from the queue flops  the egress outputs by 87 ps (estimate).
+                                                       to the pins.
+R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank       Cluster bench ``test=back_to_back``,
+     priority, credits had to count flop               priority, the input buffer holds two       back-to-back chunks on the case
+     entries, 12 input beats an engine to              beats, and the credit is the reserved      ``back_to_back`` with the ingress rate while
+     stage at 64 B a cycle. With 4 beats the           staging space.                             staging printed (47.4 B a cycle, not checked
+     columns staged at 43 down to 21 B a                                                          against a bar), and ``test=workload``.
+     cycle, and uncompressed chunks pulled
+     the cluster below the target.
+S1   A header gives 40,000 bytes but the      serious  The end of a packet ends the stream. A cut Cluster bench ``test=errors``, a 40,000-byte
+     packet ends after 10,000. The engine              inside a payload sends an abort beat and   chunk cut after 10,000 bytes, nine cut packets
+     waits for bytes that never come and               the engine ends the chunk with a format    in a row, six kinds of parse error, each
+     never becomes idle, or takes the next             error. A cut inside a header, the CRC      followed by a good packet, and the cases
+     packet's bytes into this chunk.                   bytes or a skipped chunk is a parse error. ``errors_parse``, ``errors_truncated`` and
+                                                       Parsing restarts with the next packet.     ``errors_format``. Engine bench
+                                                                                                  ``test=errors`` with abort beats before any
+                                                                                                  data, inside a literal and between elements.
+S2   Staging is cleared while an engine is    serious  The parser samples the staging enable once Cluster bench ``test=staging_switch``,
+     100 beats into a staged 600-beat chunk.           per chunk into the descriptor, and the     ``CTRL.STAGING`` cleared about 100 beats into
+     If the engine obeys at once, the beats            engine keeps that mode and its credits to  four staged chunks, set again in the middle of
+     sent against its earlier credits                  the chunk's end.                           an unstaged chunk, and ``csr_rst_n`` pulsed in
+     overflow the two-beat input buffer. A                                                        the middle of an unstaged chunk, with a chunk
+     register reset can change the bit in the                                                     that overruns only when staged.
      same way.
-S3   A valid chunk of 41,024 input and 65,536 serious  The whole staged range is reserved at    Engine bench
-     output bytes pauses at the ingress. Its           the descriptor, and the overrun rule     ``test=staging_bound`` with pauses
-     output passes a staged address whose              depends on the stream alone.             on ``in_``, giving the same result
-     beat has not arrived, and the late beats                                                   as without (test not yet written).
+S3   A valid chunk of 41,024 input and 65,536 serious  The whole staged range is reserved at the  Engine bench ``test=staging``, the overrunning
+     output bytes pauses at the ingress. Its           descriptor, and the overrun rule depends   chunk with its input paused for 5,000 cycles
+     output passes a staged address whose              on the stream alone.                       after 2,048 bytes and with random input gaps,
+     beat has not arrived, and the late beats                                                     each giving the same result as at full rate.
      then overwrite history, giving a CRC
      error where full-rate ingress gives an
      overrun.
-S4   A compressed chunk with a preamble of    serious  A preamble or an uncompressed payload    Engine bench ``test=errors``,
-     70,000, elements that produce exactly             above 65,536 bytes is a format error,    65,536 and 65,537 bytes for both
-     that and a matching CRC passes every              found before any output, after which the chunk types (test not yet
-     check, wraps the window and is sent as            input is drained.                        written).
+S4   A compressed chunk with a preamble of    serious  A preamble or an uncompressed payload      Engine bench ``test=errors`` with a preamble
+     70,000, elements that produce exactly             above 65,536 bytes is a format error,      and an uncompressed payload of 65,537 bytes,
+     that and a matching CRC passes every              found before any output, after which the   and ``test=corners`` with chunks of 65,536
+     check, wraps the window and is sent as            input is drained.                          bytes of both types, staging on and off.
      good. A copy offset of 66,000 reads a
      wrapped address.
-==== ======================================== ======== ======================================== ==================================
+F1   The staged region starts on a whole beat minor    None. The interface specification states   Engine bench ``test=staging`` with the pair
+     and the overrun rule stops at a 16-byte           the bound of 946 bytes, and a chunk past   tails at the bound and the case ``r2_bound``.
+     line, which lose up to 63 and 15 bytes            it ends with the staging-overrun status    No run sends a full chunk made of the pair
+     of the tail's 1,024. The rule then                and decodes exactly when resubmitted with  alone.
+     guarantees 946 bytes of excess input,             staging off, so no wrong data is sent. A
+     and a full 64 KiB chunk of the reference          tail of 1,152 bytes would give 1,074
+     encoder's worst element pair (a 61-byte           bytes, at 1,024 more flops an engine. The
+     literal, then a 4-byte copy) has about            reference framing encoder stores a chunk
+     1,012, so such a valid chunk can                  compressed only when that saves at least
+     overrun.                                          an eighth, which limits its worst tail to
+                                                       850 such pairs, and that chunk decodes
+                                                       (case ``r2_bound``).
+==== ======================================== ======== ========================================== ==============================================
+
+3 Open points
+=============
+
+The following findings are not yet fully covered.
+
+* R7 has no run. Flat timing across both levels needs the clock tree and
+  routing of the engine and the top, and neither is in the run log yet.
+* R8 has no recorded run. The engine's hold report at the fast corner after
+  the clock tree and routing is still to be entered in the run log.
+* R9 has only the placement estimate of the top. Sign-off timing of the
+  egress paths has not been run.
+* R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full
+  chunk of the reference encoder's worst pair. Such a chunk can overrun and
+  must be resubmitted with staging off. No run sends that chunk.
+* R4 and R10 print the rate of record copies and the ingress rate while
+  staging, but no bar is checked on either.
+* R5 names the four-state simulation of each level, whose result is not yet
+  in the run log.

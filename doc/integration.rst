@@ -14,6 +14,10 @@ its own views. Its behaviour at the ports is given in the Rhinoceros-DCMP
 Cluster Interface Specification, and its floorplan and budgets in the
 Rhinoceros-DCMP Cluster Specification.
 
+The cluster's outline is 1,118.880 um x 671.220 um, derived from the first
+synthesis of the engines. It is fixed at RTL freeze, which has not yet been
+declared, so it can still change with the netlist.
+
 2 Ports
 =======
 
@@ -128,6 +132,8 @@ ports                                   clock     external delay share of the pe
 ``m_axis_tready``                       core_clk  609 ps input   65%
 ``m_axis_*`` outputs                    core_clk  609 ps output  65%
 ``s_axil_*`` inputs and outputs         csr_clk   750 ps         40%
+``core_rst_n``                          core_clk  234.4 ps input 25%
+``csr_rst_n``                           csr_clk   937.5 ps input 50%
 ======================================= ========= ============== ====================
 
 These leave the cluster 489.5 ps on the ingress paths, 274 ps from
@@ -135,3 +141,7 @@ These leave the cluster 489.5 ps on the ingress paths, 274 ps from
 egress queue to its pins, and 1,069 ps on the register paths. Every output
 comes straight from a flop, and ``m_axis_tready`` reaches only the egress
 queue's read pointer and count.
+
+The core reset must arrive at its pin within a quarter of the period,
+because inside the cluster it runs about 560 um from the pin at the south
+middle to the ingress and egress stages at the west and east edges.

@@ -303,7 +303,7 @@ read                                          returns the value that the registe
 7.1 Engine ports
 ----------------
 
-The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 16 by
+The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 8 by
 default and may be 8 to 16. Every output comes straight from a flop, and every
 input goes straight into a flop.
 

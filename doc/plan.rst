@@ -21,17 +21,17 @@ given in the Rhinoceros-DCMP Cluster Interface Specification.
 
 The fixed names are given in the following table.
 
-================= ===============================================================
+================= ====================================================================
 item              name
-================= ===============================================================
+================= ====================================================================
 top level         ``dcmp_cluster``
 partition         ``dcmp_engine``, engine e in column e mod 4 and row e / 4
 clocks            ``core_clk`` 937.5 ps, ``csr_clk`` 1,875 ps, same source
 resets            ``core_rst_n``, ``csr_rst_n``, active low, synchronous
 modes             ``func``, and ``shift`` (scan shift at 100 MHz, ``scan_en`` high)
 window SRAM       ``fakeram_256x128`` behind the wrapper ``window_bank``
-sizing parameter  ``PARSE_WIDTH``, byte offsets per parse window, 16 planned, 8 to 16
-================= ===============================================================
+sizing parameter  ``PARSE_WIDTH``, byte offsets per parse window, 8 (8 to 16 allowed)
+================= ====================================================================
 
 2 Top-level units
 =================
@@ -101,18 +101,33 @@ these lines and from the merge stage's output. Only a slice issued in the
 previous cycle can then hold up a copy, at any offset of 16 or more. The
 packer takes its bytes from the output line assembly, never from the window.
 
+Each slice from issue to the window carries at most one copy piece, so an
+engine issues about one copy a cycle at any width. The last slice of a chunk
+also tells the window whether an element failed. When none failed (a good
+chunk, a CRC error, or elements that end at the payload end short of the
+preamble) the packer puts the status on the beat that holds the chunk's last
+byte. After a failing element it follows the rule of section 5.2 of the
+interface specification, which adds an empty beat when the bytes fill whole
+beats. To tell the two cases apart, a whole beat that ends at the newest byte
+is held until the next slice arrives.
+
 3.2 Throughput
 --------------
 
 On the sustained workload the cluster must average at least 3.5 bytes of
-egress a cycle per parse offset, 56 bytes a cycle at a ``PARSE_WIDTH`` of 16
-(28 at 8). That is 3.5 engines at their full rate and 87.5% of the egress,
-so at least four engines must be busy at once. The parser delivers each chunk
-sequentially, and an engine that took its input at its decode rate would hold
-the ingress for the whole chunk. Each engine therefore takes its compressed
-chunk at up to 64 bytes a cycle (section 3.3). When all eight are busy the
-merge weights give each engine an eighth of the egress. The cluster bench's
-run ``test=workload`` measures the figure.
+egress a cycle per parse offset, which is 28 bytes a cycle at the chosen
+``PARSE_WIDTH`` of 8 (56 at 16). That is 3.5 engines at their full rate and
+44% of the egress, so at least four engines must be busy at once. The parser
+delivers each chunk sequentially, and an engine that took its input at its
+decode rate would hold the ingress for the whole chunk. Each engine therefore
+takes its compressed chunk at up to 64 bytes a cycle (section 3.3). When all
+eight are busy the merge weights give each engine an eighth of the egress.
+
+Because an engine issues about one copy a cycle (section 3.1), its rate on
+the workload is set by its copies more than by its width, and a wider parse
+window raises the target without raising the egress. The cluster bench's run
+``test=workload`` measures the figure, and section 6.1 gives it at both
+widths.
 
 3.3 Input staging and the tail buffer
 -------------------------------------
@@ -163,10 +178,13 @@ clocks and timed as synchronous. The engines use ``core_clk`` only.
 
 Both resets are synchronous. ``core_rst_n`` passes 2 flops at the top, then
 one flop per column on the way to the engines, then 2 flops inside each
-engine. ``csr_rst_n`` passes 2 flops at the top. Every flop has a synchronous
-reset or none, because no ASAP7 scan flop has an asynchronous reset. The
-minimum lengths that follow from these depths and the effect of each reset
-are given in section 9 of the interface specification.
+engine. ``csr_rst_n`` passes 2 flops at the top. Each reset pin drives flop
+inputs only, the first stage of its pipeline and one registered copy in each
+port block of its clock, which closes that port's handshakes until the
+pipelined reset holds the logic. Every flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. The minimum lengths that
+follow from these depths and the effect of each reset are given in section 9
+of the interface specification.
 
 Clock gates sit behind the wrapper ``clock_gate`` around the kit's ICG, whose
 test enable comes from ``scan_en``. Each gate is held open while its domain's
@@ -239,53 +257,110 @@ bar of the column registers.
 6.1 Sizes
 ---------
 
-The sizes in the following table are estimates, to be corrected at the first
-synthesis. ``PARSE_WIDTH`` is then set within 8 to 16 to come nearest the
-planned engine size.
+The sizes were planned before the RTL and corrected at the first synthesis,
+which built the engine at both widths that its parse logic supports. They are
+given in the following table. Cell counts include the 16 window macros, and
+the synthesis area counts each macro at 1,375.9 um2.
 
-============================================= ============================================
-item                                          figure
-============================================= ============================================
-engine instances, planned                     28,000 (estimate)
-engine instances, measured at first synthesis pending
-tail buffer                                   8,192 flops plus control, about 8,200
-engine standard-cell area                     about 4,800 um2 after scan, tree and repair
-                                              (estimate)
-engine macros                                 16 x 16.72 um x 84.0 um = 22,472 um2
-top instances, planned                        16,000 (estimate), of which about 6,000 flops
-                                              hold the 10 beats of the merge nodes and queue
-top instances, measured at first synthesis    pending
-============================================= ============================================
+================================== ======================= ===================================
+item                               planned                 measured
+================================== ======================= ===================================
+engine cells, ``PARSE_WIDTH`` 8    28,000 (estimate)       62,719, of which 18,098 registers
+engine cells, ``PARSE_WIDTH`` 16   28,000 (estimate)       76,164, of which 19,688 registers
+engine cells, ``PARSE_WIDTH`` 12                           not built, the parse logic takes
+                                                           8 or 16 only
+engine area, ``PARSE_WIDTH`` 8                             30,956 um2, of which 8,941 um2
+                                                           standard cells
+engine area, ``PARSE_WIDTH`` 16                            32,520 um2
+engine slack at synthesis                                  +7 ps at 8, +28 ps at 16 (layout
+                                                           estimate)
+parse half alone                                           30,439 cells at 8, 37,836 at 16
+tail buffer                        about 8,200             14,511 cells (8,320 flops and the
+                                                           64-to-1 line read multiplexer)
+engine cell area, placed           4,800 um2 (estimate)    12,312.9 um2 with scan, tree and
+                                                           repair (estimate, section 6.2)
+engine macros                      16 x 16.72 um x 84.0 um 22,471.7 um2
+                                   = 22,472 um2
+engine instances after placement                           86,559, of which 6,688 taps
+top cells, engines as boxes        16,000 (estimate), of   41,233, of which 12,263 registers,
+                                   which about 6,000 flops 5,948 um2, 0 ps of slack (layout
+                                                           estimate)
+================================== ======================= ===================================
+
+The engine is more than twice its planned size at either width. About 18,000
+of its cells are inverters, one beside each flop. Every flop is one with an
+inverted output, which scan swap replaces one for one with a scan flop, and
+synthesis keeps the register polarity. The tail buffer alone takes 14,511 cells. The slack
+figures of synthesis are estimates, and those on paths through the window
+macros also rest on the typical-only SRAM model.
+
+``PARSE_WIDTH`` is set to 8. Of the two widths that can be built, 8 comes
+nearest the planned engine size. It is also the only one that meets the
+throughput target of section 3.2 on the workload. The cluster bench measured
+4.171 bytes of egress a cycle per offset at 8 and 2.086 at 16, against the
+target of 3.5. Both figures are about 33.4 bytes a cycle, because an engine
+issues about one copy a cycle at either width. The specification still
+allows 8 to 16.
 
 6.2 Outlines
 ------------
 
 Utilization is standard cells (logic, buffers, clock tree and taps, without
-fill or decap) plus macros, over the core area. At the engine's 52% the core
-is (4,800 + 22,472) / 0.52 = 52,446 um2, near 228 um x 230 um. The two macro
-rows take 2 x 84.0 = 168 um of its height, which leaves a logic band of about
-62 um at the port edge. Eight macros take 8 x 16.72 = 133.8 um of the width,
-which leaves about 11.8 um of pin channel west of each.
+fill or decap) plus macros, over the core area. The floorplan script derives
+the engine outline from the synthesized netlist in the steps of the following
+table. The growth factor for the clock tree and repair is an estimate.
 
-The top die is 4 x 228 + 3 x 12 + 2 x 14 = 976 um wide (four engines, three
-channels and the core margins) and 2 x 230 + 100 + 2 x 13 = 586 um high (two
-rows, a spine of 100 um and the margins), which is 5:3. The outline of each
-level is fixed at RTL freeze from the measured cell area.
+=========================================== ==============
+step                                        area
+=========================================== ==============
+synthesized standard cells                  8,941.4 um2
+scan swap of the 18,098 flops               1,319.3 um2
+sum                                         10,260.7 um2
+with clock tree and repair, x 1.20          12,312.9 um2
+16 window macros                            22,471.7 um2
+sum                                         34,784.6 um2
+core at 52% utilization                     66,893.5 um2
+=========================================== ==============
+
+The core is made square on the placement grid with an even number of rows,
+which gives 258.768 um x 258.660 um. With a margin of 1.08 um on each side the
+engine die is 260.928 um x 260.820 um. The placed engine has 51.3% utilization
+by this definition (51.5% as the detailed placement counts it).
+
+The two macro rows take 2 x 84.24 um of the core height (84.0 um rounded up
+to whole rows), which leaves a logic band of about 90 um at the port edge. The
+eight macros of a row stand at a pitch of 258.768 / 8 = 32.346 um, which
+leaves a pin channel of 15.626 um west of each.
+
+The top die follows from the engine. Four engines and three channels of
+11.664 um (27 steps of the 0.432 um placement grid, the widest under 12 um)
+make a row of 1,078.704 um, and with a margin of about 20 um at each end the
+die is 1,118.880 um wide. At 5:3 its height is 671.220 um. The two engine rows
+take 521.640 um of it and the margins about 40 um, so the spine between the
+rows is 109.6 um high. That is more than the planned 100 um because the width
+sets the height.
+
+The outline of each level is fixed at RTL freeze, which has not yet
+been declared. Until then both outlines are derived again from each new netlist.
 
 6.3 Pins and spine tracks
 -------------------------
 
-The engine has 1,136 pins on its 228 um port edge. At a pin pitch of
-0.192 um on M5 (every fourth track) the edge holds 1,187 pins, 593 in each
-half. The west half needs 517 (``in_*``), which fit. The east half needs 598
-(``out_*``), so a few go on M3 at 0.144 um, and M3 is kept as overflow for both
-halves.
+The engine has 1,136 pins on its 260.928 um port edge. Spread over the edge
+less 2 um at each corner they would take 0.224 um each, more than the pin
+pitch of 0.192 um on M5 (every fourth track). Every pin therefore stands on
+M5 at 0.192 um, centred on the edge, with the 517 ``in_*`` pins in the west
+part and the 598 ``out_*`` pins in the east part. M3 is not needed for
+overflow.
 
 About 1,250 east-west signals run along the spine: the 515 bits of the
 distribution bus, the 598 bits of the merge path, and the credit, free,
-status, enable and reset lines. A 100 um spine has 2,083 tracks on M4
-(0.048 um) and 1,562 on M6 (0.064 um), 3,645 in all, so the spine signals take
-about a third of them.
+status, enable and reset lines. The 109.6 um spine has 2,283 tracks on M4
+(0.048 um) and 1,712 on M6 (0.064 um), 3,995 in all, so the spine signals
+take under a third of them. The 579 ingress and 601 egress pins stand on the
+west and east edges within the spine at 0.176 um, alternating between M4 and
+M6. The 239 register, clock, reset and scan pins are on the south edge at the
+middle channel.
 
 6.4 Port budgets
 ----------------
@@ -303,7 +378,18 @@ ingress stage to ``s_axis_tready``  937.5 ps   420 ps     489.5 ps
 ``m_axis_tready`` to queue flops    937.5 ps   609 ps     937.5 - 609 - 28 - 26 = 274 ps
 queue flops to egress outputs       937.5 ps   609 ps     937.5 - 609 - 28 = 300 ps
 AXI4-Lite inputs and outputs        1,875 ps   750 ps     1,875 - 750 - 56 = 1,069 ps
+``core_rst_n`` to its first flops   937.5 ps   234.4 ps   937.5 - 234.4 - 28 - 26
+                                                          = 649.1 ps
+``csr_rst_n`` to its first flops    1,875 ps   937.5 ps   1,875 - 937.5 - 56 - 26
+                                                          = 855.5 ps
 =================================== ========== ========== ===========================
+
+The reset pins stand at the south middle, about 560 um from the ingress and
+egress stages, whose port-closing flops take ``core_rst_n`` straight from the
+pin. With half the period outside, that wire missed by 101 ps at the first
+placement of the top, so the core reset is given a quarter of the period
+outside (234.4 ps) and the rest inside. The register reset keeps half of its
+own period.
 
 Engine ports are registered on both sides. Each engine input has an input
 delay of 55% of the period (515.6 ps) and each output an output delay of 55%,
@@ -350,4 +436,5 @@ than the RTL's author. The engine bench's run ``test=copy_latency`` prints
 a sustained stream of data-lake pages with the egress always ready, prints
 ``FIGURE egress_bytes_per_cycle_per_offset X`` and gives the activity for
 power. The findings of the design review and the test or run that covers each
-are kept in the Rhinoceros-DCMP Design Review Record.
+are kept in the Rhinoceros-DCMP Design Review Record, and the runs with their
+figures in the Rhinoceros-DCMP Run Log.

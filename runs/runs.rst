@@ -1,0 +1,65 @@
+=======================
+Rhinoceros-DCMP Run Log
+=======================
+
+1 Runs
+======
+
+The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
+are listed in the following table. Runs 01 to 04 each have a record of their
+own, listed in section 2. A figure that no run has produced yet reads "not run".
+
+================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
+run                                commit           stage reached              WNS       TNS       hold    overflow DRC     area or cells
+================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
+01 engine synthesis, width 8       8091249          synthesis                  +7 ps     not run   not run not run  not run 62,719 cells, 30,956 um2
+01 engine synthesis, width 16      8091249          synthesis                  +28 ps    not run   not run not run  not run 76,164 cells, 32,520 um2
+01 top synthesis                   f8add66          synthesis                  0 ps      not run   not run not run  not run 41,233 cells, 5,948 um2
+02 engine placement                f8add66          detailed placement         +94.2 ps  0 ps      not run 0        not run 86,559 instances, 51.5%
+03 top placement                   f8add66          detailed placement         -101.3 ps -194.5 ps not run 0        not run die 1,118.880 x 671.220 um
+03 top placement, reset budget     cac6504          detailed placement         +78.8 ps  0 ps      not run 0        not run die 1,118.880 x 671.220 um
+04 workload, width 16              not recorded     cluster bench, 2.086 B a   not run   not run   not run not run  not run not run
+                                                    cycle per offset
+04 workload, width 8               f8add66          cluster bench, 4.171 B a   not run   not run   not run not run  not run not run
+                                                    cycle per offset
+engine bench, 7 runs               8fe1dfc, f8add66 engine bench, all pass,    not run   not run   not run not run  not run not run
+                                                    copy latency 10 cycles
+cluster bench, 8 runs              f8add66          cluster bench, all pass    not run   not run   not run not run  not run not run
+engine mutants                     not recorded     mutants, control draw 12   not run   not run   not run not run  not run not run
+                                                    of 20 against a bar of 14,
+                                                    fail
+================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
+
+Every timing figure so far is an estimate. Synthesis gives its own estimate
+of the layout, and placement is timed at the slow corner with ideal clocks.
+Paths through the window macros also rest on the typical-only SRAM model.
+The overflow figures are those of the global route estimate after placement.
+No run has yet reached the clock tree, routing, DRC or sign-off.
+
+The engine bench runs are ``copy_latency``, ``corners``, ``offsets``,
+``staging``, ``errors``, ``backpressure`` and ``reset``. The cluster bench
+runs are ``workload``, ``backpressure``, ``back_to_back``, ``streams``,
+``errors``, ``registers``, ``staging_switch`` and ``reset``. The cluster
+bench passed every item (12 of 12) once the counter read in ``test=reset``
+was bounded by the chunks that can still leave before the reset reaches the
+counters. Until that change to the bench, ``test=reset`` failed on a count
+that the interface specification allows.
+
+The engine mutant run draws 26 of 30 over all modules, which meets its bar of
+26, and 12 of 20 in the control logic, below its bar of 14, so it fails.
+Better tests for the control logic are being written. The cluster mutant run
+has no result yet.
+
+2 Records
+=========
+
+The records are listed in the following table.
+
+================================ ==============================================================
+record                           content
+================================ ==============================================================
+Run 01, First Synthesis          engine sizes at both widths, and the choice of ``PARSE_WIDTH``
+Run 02, Engine Placement         engine outline, placement, equivalence and floorplan checks
+Run 03, Top Placement            top outline, the reset path that missed, and the budget change
+Run 04, Throughput               workload figure at both widths
+================================ ==============================================================
