@@ -9,8 +9,8 @@ set clock_max_skew       30.0
 # The window macros are clocked ahead of the registers that drive their
 # inputs, so that their 55 ps input hold (the typical view's 50 ps with
 # the derate) is met with few delay cells. Their read path gains the same
-# time. The latency is built at the slow corner; 90 ps there give about
-# 40 ps at the fast corner, where hold binds.
+# time. The tree builds the latency at the slow corner, and 90 ps there
+# give about 40 ps at the fast corner, where hold binds.
 set early_clock_masters  fakeram_256x128
 set early_clock_latency  -90.0
 

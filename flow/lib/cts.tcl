@@ -12,6 +12,9 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are estimated on the layer that carries them, well below
+# the set-up's average wire resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------
@@ -155,8 +158,7 @@ if {[llength $macro_inputs]} {
     > $report_dir/cts_macro_hold.rpt
 }
 foreach scene {slow fast} {
-  puts "scene $scene"
-  report_clock_skew -scenes $scene
+  report_clock_latency -scenes $scene >> $report_dir/cts_latency.rpt
 }
 report_worst_slack -max
 report_tns -max

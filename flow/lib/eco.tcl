@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # The routed database of the frozen design is read from its own folder
-# and left there as it is; the changed layout goes to the ECO folder.
+# and left as it is. The changed layout goes to the ECO folder.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$design/clock.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source $flow_dir/$design/eco.tcl
 
-# Cells that kept their master stay where they are; new and resized ones
-# are legalized around them.
+# Cells that kept their master and place stay where they are, and new or
+# resized cells are legalized around them.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -51,6 +51,8 @@ puts "router violations after fill: $route_violations"
 # The database and DEF are written ahead of the extraction, which drops
 # the router's patches.
 save_stage final
+
+# Taps and fill have no timing view, so the netlist leaves them out
 set physical_cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} continue
@@ -64,6 +66,10 @@ write_verilog -remove_cells $physical_cells $stage_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
 source $flow_dir/lib/repair_cells.tcl
 report_delay_cells
 report_design_area

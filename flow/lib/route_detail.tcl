@@ -51,6 +51,10 @@ puts "router violations: $route_violations"
 set wiring_faults [check_wiring]
 puts "wiring faults: $wiring_faults"
 
+# The database is saved ahead of the extraction, which drops the router's
+# patches.
+save_stage route_detail
+
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
@@ -66,5 +70,3 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay max -group_path_count 1000 -format end > $report_dir/route_detail_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $report_dir/route_detail_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_detail_electrical.rpt
-
-save_stage route_detail

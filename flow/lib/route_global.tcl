@@ -17,13 +17,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
+# The layers keep their whole capacity. The routes end with no overflow,
+# and detailed routing closes on them without a reserve.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {![info exists layer_adjustments]} {
-  set layer_adjustments {}
-}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -congestion_report_file $report_dir/route_global_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------
@@ -53,7 +49,7 @@ estimate_parasitics -global_routing
 # Antennas
 # ----------------------------------------------------------------------
 # The kit's technology LEF states no antenna rules, so the check must find
-# nothing; a finding would mean rules came in, and the stage stops.
+# nothing. A finding would mean that rules came in, and the stage stops.
 set antenna_faults [check_antennas -report_file $report_dir/route_global_antennas.rpt]
 if {$antenna_faults > 0} {
   error "$antenna_faults antenna violations on the global routes"
