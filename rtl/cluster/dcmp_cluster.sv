@@ -49,9 +49,6 @@ module dcmp_cluster (
   output logic [67:0]  scan_out
 );
 
-  // Chains are stitched after placement
-  assign scan_out = '0;
-
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -329,6 +326,13 @@ module dcmp_cluster (
   logic [18:0]  engine_out_user [8];
   logic [7:0]   engine_busy;
   logic [7:0]   engine_scan_out [8];
+
+  // Top chains are stitched after placement; engine chains pass straight out
+  assign scan_out[3:0] = '0;
+
+  for (genvar engine = 0; engine < 8; engine++) begin : g_scan_out
+    assign scan_out[4 + 8 * engine +: 8] = engine_scan_out[engine];
+  end
 
   dcmp_engine u_engine_0 (
     .core_clk   (core_clk),
