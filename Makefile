@@ -128,6 +128,7 @@ include $(FLOW_DIR)/route.mk
 
 CHECKS_DIR := checks
 include $(CHECKS_DIR)/measure.mk
+include $(CHECKS_DIR)/scan.mk
 
 # ======================================================================
 # Equivalence
