@@ -15,8 +15,7 @@ Cluster Interface Specification, and its floorplan and budgets in the
 Rhinoceros-DCMP Cluster Specification.
 
 The cluster's outline is 1,118.880 um x 671.220 um, derived from the first
-synthesis of the engines. It is fixed at RTL freeze, which has not yet been
-declared, so it can still change with the netlist.
+synthesis of the engines and fixed at RTL freeze.
 
 2 Ports
 =======

@@ -340,8 +340,26 @@ take 521.640 um of it and the margins about 40 um, so the spine between the
 rows is 109.6 um high. That is more than the planned 100 um because the width
 sets the height.
 
-The outline of each level is fixed at RTL freeze, which has not yet
-been declared. Until then both outlines are derived again from each new netlist.
+6.2.1 RTL freeze
+~~~~~~~~~~~~~~~~
+
+RTL freeze is declared at commit a2a7486, and both outlines are fixed there.
+The first routed engine (run 05 of the run log) measures 12,375 um2 of
+standard cells. With its taps and the 16 macros it fills 52.35% of the
+66,933 um2 core. At exactly 52% the same cells would ask for a core of
+67,385 um2, 0.7% more, which is less than one placement row on each side, so
+the derived outline is kept. The frozen outlines are given in the following
+table.
+
+============ ========================= =========================
+level        die                       core
+============ ========================= =========================
+engine       260.928 um x 260.820 um   258.768 um x 258.660 um
+top          1,118.880 um x 671.220 um as derived above
+============ ========================= =========================
+
+After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test, and the run log names it.
 
 6.3 Pins and spine tracks
 -------------------------
