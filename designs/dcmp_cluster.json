@@ -85,7 +85,8 @@
       "+test=errors +cases=errors_parse,errors_truncated,errors_format",
       "+test=registers",
       "+test=staging_switch",
-      "+test=reset"
+      "+test=reset",
+      "+test=engines"
     ]
   },
   "spec": "doc/interface.rst",

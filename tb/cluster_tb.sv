@@ -180,6 +180,7 @@ module cluster_tb;
   logic [2:0]    stalled_id = '0;
   logic [18:0]   stalled_user = '0;
   int            engine_last_sequence [8];
+  longint        engine_beats [8] = '{default: 0};
 
   // Counters the registers must agree with, and their recent history
   longint        bytes_in_total = 0;
@@ -351,6 +352,7 @@ module cluster_tb;
         message = egress.check(engine, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser);
         if (message != "") fail(message);
         bytes_out_total += $countones(m_axis_tkeep);
+        engine_beats[engine]++;
         if (egress_first_cycle < 0) egress_first_cycle = cycle;
         egress_last_cycle = cycle;
         egress_last_progress = cycle;
@@ -1519,6 +1521,125 @@ module cluster_tb;
     $display("resets in each cycle of a CTRL write, an ERROR clear and a counter read: 8 offsets each, both resets");
   endtask
 
+  // Elements of every tag kind at random lengths, so that each tag length
+  // meets each offset of the parse window
+  function automatic snappy_chunk tag_mix_chunk(int elements);
+    snappy_chunk chunk;
+    chunk = new(TYPE_COMPRESSED);
+    chunk.literal(80);
+    for (int index = 0; index < elements; index++) begin
+      case ($urandom_range(6, 0))
+        0: chunk.literal($urandom_range(8, 1), 0);
+        1: chunk.literal($urandom_range(8, 1), 1);
+        2: chunk.literal($urandom_range(8, 1), 2);
+        3: chunk.literal($urandom_range(8, 1), 3);
+        4: chunk.literal($urandom_range(8, 1), 4);
+        5: chunk.copy($urandom_range(80, 1), $urandom_range(11, 4), 1);
+        default: chunk.copy($urandom_range(80, 1), $urandom_range(12, 1), $urandom_range(1, 0) ? 4 : 2);
+      endcase
+    end
+    return chunk;
+  endfunction
+
+  task automatic test_engines();
+    framing_packet packet;
+    snappy_chunk chunk;
+    longint start_beats [8];
+    longint total;
+    longint start_chunks;
+
+    // Eight chunks of little input and long output keep every engine busy
+    // at once while the egress takes a beat every other cycle. The last
+    // one, on engine 7, ends in a staging overrun on a copy.
+    set_staging(1'b1);
+    packet = new();
+    for (int index = 0; index < 7; index++) begin
+      chunk = offset_run(3 + 5 * index, 16384);
+      chunk.staging = 1'b1;
+      packet.data_chunk(chunk);
+    end
+    chunk = slow_tail_chunk();
+    chunk.staging = 1'b1;
+    packet.data_chunk(chunk);
+    if (chunk.result_status() != STATUS_OVERRUN) fail("engines: slow tail chunk does not overrun");
+    start_chunks = chunks_total;
+    send_packet(packet);
+    ready_mode = 1;
+    ready_percent = 50;
+
+    // With all eight busy, each engine gets an eighth of the egress
+    while (!(egress.in_progress(0) && egress.in_progress(1) && egress.in_progress(2) && egress.in_progress(3) &&
+             egress.in_progress(4) && egress.in_progress(5) && egress.in_progress(6) && egress.in_progress(7))) begin
+      @(negedge core_clk);
+      if (chunks_total != start_chunks) fail("engines: a chunk ended before all eight engines had started");
+    end
+    start_beats = engine_beats;
+    while (chunks_total == start_chunks) @(negedge core_clk);
+    total = 0;
+    for (int engine = 0; engine < 8; engine++) total += engine_beats[engine] - start_beats[engine];
+    for (int engine = 0; engine < 8; engine++) begin
+      real share;
+      share = real'(engine_beats[engine] - start_beats[engine]) / real'(total);
+      $display("engines: tid %0d took %0d of %0d beats (%0.4f) with all eight busy", engine, engine_beats[engine] - start_beats[engine], total, share);
+      if (share < 0.1125 || share > 0.1375) begin
+        fail($sformatf("engines: tid %0d took %0.4f of the egress with all eight engines busy, not an eighth", engine, share));
+      end
+    end
+    wait_done("eight engines busy");
+    ready_mode = 0;
+
+    // Every tag kind at every window offset on each engine
+    packet = new();
+    for (int index = 0; index < 16; index++) begin
+      chunk = tag_mix_chunk(400);
+      chunk.finish();
+      chunk.staging = 1'b1;
+      packet.data_chunk(chunk);
+    end
+    send_packet(packet);
+    wait_done("tag kinds on every engine");
+
+    // A literal whose three length bytes give a length above the window
+    // (bit 19 set) fails at every window offset on every engine. Each round
+    // keeps all eight engines busy, so chunk e goes to engine e.
+    for (int round = 0; round < PARSE_WIDTH; round++) begin
+      packet = new();
+      for (int engine = 0; engine < 8; engine++) begin
+        int target;
+        int base;
+        int pad;
+        chunk = new(TYPE_COMPRESSED);
+        chunk.literal(16);
+        for (int index = 0; index < 32; index++) chunk.copy(16, 64, 2);
+        target = (round + engine) % PARSE_WIDTH;
+        base = 2 + chunk.body.size() + 1;
+        pad = ((target - base) % PARSE_WIDTH + PARSE_WIDTH) % PARSE_WIDTH;
+        chunk.literal((pad == 0) ? PARSE_WIDTH : pad);
+        chunk.mark_error(STATUS_FORMAT);
+        base = chunk.body.size();
+        chunk.raw('{8'hF8, 8'h09, 8'h00, 8'h08});
+        for (int filler = 0; filler < 12; filler++) chunk.raw('{8'h10});
+        chunk.finish(chunk.produced.size() + 100);
+        if (chunk.preamble_length != 2 || (base + 2) % PARSE_WIDTH != target) fail("engines: long literal chunk misaligned");
+        chunk.staging = 1'b1;
+        packet.data_chunk(chunk);
+      end
+      send_packet(packet);
+      wait_done("literal lengths above the window");
+    end
+
+    // Uncompressed payloads of every length from 1 byte to 2 beats
+    packet = new();
+    for (int length = 1; length <= 2 * BEAT_BYTES; length++) begin
+      chunk = random_uncompressed(length);
+      chunk.staging = 1'b1;
+      packet.data_chunk(chunk);
+    end
+    send_packet(packet);
+    wait_done("every payload length");
+    check_registers("engines");
+  endtask
+
   // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
@@ -1574,6 +1695,7 @@ module cluster_tb;
       "registers":      test_registers();
       "staging_switch": test_staging_switch();
       "reset":          test_reset();
+      "engines":        test_engines();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

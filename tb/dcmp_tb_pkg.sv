@@ -108,6 +108,7 @@ package dcmp_tb_pkg;
     byte unsigned body[$];
     byte unsigned payload[$];
     byte unsigned produced[$];
+    byte unsigned pad[$];
     logic [31:0]  stored_crc;
     logic [2:0]   status;
     int           good_length;
@@ -150,6 +151,7 @@ package dcmp_tb_pkg;
       other.body = body;
       other.payload = payload;
       other.produced = produced;
+      other.pad = pad;
       other.stored_crc = stored_crc;
       other.status = status;
       other.good_length = good_length;
@@ -450,7 +452,8 @@ package dcmp_tb_pkg;
       return payload.size() + 4;
     endfunction
 
-    // Descriptor, data and abort beats as the engine receives them
+    // Descriptor, data and abort beats as the engine receives them; bytes
+    // past the payload end in the last beat come from pad, else zero
     function void engine_beats(ref engine_beat_t beats[$]);
       logic [511:0] data;
       int count;
@@ -473,6 +476,9 @@ package dcmp_tb_pkg;
           position = beat_index * BEAT_BYTES + lane;
           if (position < payload.size()) begin
             data[8*lane +: 8] = payload[position];
+          end
+          else if (position - payload.size() < pad.size()) begin
+            data[8*lane +: 8] = pad[position - payload.size()];
           end
         end
         beats.push_back({1'b0, 1'b0, data});

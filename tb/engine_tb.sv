@@ -97,6 +97,8 @@ module engine_tb;
 
   feed_item_t    feed[$];
   int            feed_gap_percent = 0;
+  int            feed_spacing = 0;
+  longint        feed_last_cycle = 0;
   bit            feed_paused = 1'b0;
   bit            hold_release = 1'b0;
   longint        hold_sent_cycle = -1;
@@ -197,8 +199,9 @@ module engine_tb;
             descriptors_sent++;
           end
         end
-        else if (credits > 0) begin
+        else if (credits > 0 && cycle - feed_last_cycle >= feed_spacing) begin
           void'(feed.pop_front());
+          feed_last_cycle = cycle;
           in_valid = 1'b1;
           in_abort = item.beat[513];
           in_data = item.beat[511:0];
@@ -776,6 +779,23 @@ module engine_tb;
       end
     end
 
+    // Each beat opens with a copy of the bytes just before it and then a
+    // literal, and the beats come at a fixed spacing, so that the copy
+    // follows the literal after every possible gap in the pipeline
+    for (int spacing = BEAT_BYTES / PARSE_WIDTH - 1; spacing < BEAT_BYTES / PARSE_WIDTH + 11; spacing++) begin
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(60, 1);
+      for (int index = 0; index < 100; index++) begin
+        chunk.copy($urandom_range(24, 1), $urandom_range(20, 1), 2);
+        chunk.literal(60);
+      end
+      chunk.finish();
+      if (chunk.preamble_length != 2) fail("spaced copies: bench chunk");
+      feed_spacing = spacing;
+      run_chunk($sformatf("copies behind input gaps of %0d cycles", spacing), chunk);
+    end
+    feed_spacing = 0;
+
     // Records of 32 bytes at offsets from 16 to 96, interleaved
     chunk = new(TYPE_COMPRESSED);
     chunk.literal(100);
@@ -839,6 +859,27 @@ module engine_tb;
                run == 0 ? 0 : 20000, chunk.payload.size(), chunk.result_status());
       if (chunk.result_status() != 3'b000) fail("pair tail chunk overruns by the staging rule");
       run_chunk("pair tail, staging on", chunk);
+    end
+
+    // Copies from the last two output lines, which are still held in flops,
+    // run at the full rate while the rest of the chunk is being staged
+    for (int run = 0; run < 2; run++) begin
+      real rate;
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(32);
+      for (int index = 0; index < 100; index++) chunk.copy(16 + $urandom_range(16, 0), 64, 2);
+      chunk.literal(40000 + 1000 * run, 2);
+      chunk.staging = 1'b1;
+      chunk.finish();
+      chunk.apply_staging_rule();
+      send_chunk(chunk);
+      beat_cycles.delete();
+      wait_idle("copies during staging");
+      rate = real'(100 * BEAT_BYTES) / real'(beat_cycles[101] - beat_cycles[1]);
+      $display("copies during staging: %0.2f bytes per cycle over 100 beats", rate);
+      if (rate < 0.95 * PARSE_WIDTH) begin
+        fail($sformatf("copies from lines held in flops: %0.2f bytes per cycle while staging, below the full rate of %0d", rate, PARSE_WIDTH));
+      end
     end
 
     // Input ahead of output by more than the tail buffer: overrun with
@@ -949,6 +990,59 @@ module engine_tb;
     chunk.raw('{8'hF4, 8'h10});
     chunk.finish(70);
     error_then_good("literal length bytes cut by the payload end", chunk);
+
+    // Tags cut by the payload end behind long copies, so that the window
+    // waits in the parse pipeline, at every alignment to the payload end.
+    // The bytes past the end would make a valid copy if they were taken.
+    for (int lead = 0; lead < 2 * PARSE_WIDTH; lead++) begin
+      for (int cut = 0; cut < 4; cut++) begin
+        byte_queue_t tag;
+        chunk = new(TYPE_COMPRESSED);
+        chunk.literal(40 + lead);
+        for (int index = 0; index < 8; index++) chunk.copy(1 + index, 64, 2);
+        chunk.mark_error(STATUS_FORMAT);
+        case (cut)
+          0: tag = '{8'h02 | (8'd3 << 2)};
+          1: tag = '{8'h02 | (8'd3 << 2), 8'h01};
+          2: tag = '{8'h03 | (8'd3 << 2), 8'h01, 8'h00};
+          default: tag = '{8'h03 | (8'd3 << 2), 8'h01, 8'h00, 8'h00};
+        endcase
+        chunk.raw(tag);
+        chunk.pad = '{8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        chunk.finish(chunk.produced.size() + 100);
+        send_chunk(chunk);
+      end
+      if (lead % 4 == 3) wait_idle("tags cut by the payload end");
+    end
+    wait_idle("tags cut by the payload end");
+
+    // A literal whose three length bytes give a length above the window
+    // (bit 19 set), at every window offset
+    for (int lead = 0; lead < PARSE_WIDTH; lead++) begin
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(40 + lead);
+      chunk.mark_error(STATUS_FORMAT);
+      chunk.raw('{8'hF8, 8'h09, 8'h00, 8'h08});
+      for (int filler = 0; filler < 12; filler++) chunk.raw('{8'h10});
+      chunk.finish(chunk.produced.size() + 100);
+      send_chunk(chunk);
+    end
+    wait_idle("literal lengths above the window");
+
+    // The same in payloads above 256 KiB, where the payload end is beyond
+    // the range of the literal end and only the length itself fails
+    for (int lead = 0; lead < PARSE_WIDTH; lead++) begin
+      byte_queue_t filler;
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(40 + lead);
+      chunk.mark_error(STATUS_FORMAT);
+      chunk.raw('{8'hF8, 8'h09, 8'h00, 8'h08});
+      for (int index = 0; index < 270000; index++) filler.push_back(8'h10);
+      chunk.raw(filler);
+      chunk.finish(chunk.produced.size() + 100);
+      send_chunk(chunk);
+      wait_idle("literal length above the window in a long payload");
+    end
 
     // Output shorter and longer than the preamble
     chunk = new(TYPE_COMPRESSED);
@@ -1072,6 +1166,34 @@ module engine_tb;
       wait_idle("random out_ready");
     end
     feed_gap_percent = 0;
+
+    // Chunks that end on a whole beat, the last beat waiting for out_ready
+    // behind the one before it
+    for (int index = 0; index < 48; index++) begin
+      int length;
+      ready_mode = 1 + index % 2;
+      ready_percent = 20 + 10 * (index % 6);
+      length = BEAT_BYTES * $urandom_range(24, 1);
+      case (index % 4)
+        0: chunk = random_uncompressed(length);
+        1: chunk = random_compressed(length);
+        2: begin
+          chunk = new(TYPE_COMPRESSED);
+          chunk.literal(length - 8);
+          chunk.copy($urandom_range(8, 1), 8, 2);
+          chunk.finish();
+        end
+        default: begin
+          chunk = new(TYPE_COMPRESSED);
+          chunk.literal(length - 1);
+          chunk.literal(1);
+          chunk.finish();
+        end
+      endcase
+      chunk.staging = index[2];
+      send_chunk(chunk);
+    end
+    wait_idle("chunks ending on a whole beat");
 
     // Enable dropped in mid-chunk: the chunk completes, no free until it rises
     ready_mode = 1;
