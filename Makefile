@@ -221,9 +221,9 @@ signoff-$(1): views-$(1)
 early-$(1): $(2)
 	$(SIGNOFF) run signoff/$(1).toml --early $(patsubst %.odb,%.def,$(subst place_detail,placed,$(2)))
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 lock-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(1).bench
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).bench
 endef
 
 # The engine is judged early on its placed layout, the top on its
