@@ -6,7 +6,7 @@ Rhinoceros-DCMP Run Log
 ======
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
-are listed in the following table. Runs 01 to 04 each have a record of their
+are listed in the following table. Runs 01 to 05 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
 ================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
@@ -28,13 +28,16 @@ cluster bench, 8 runs              f8add66          cluster bench, all pass    n
 engine mutants                     not recorded     mutants, control draw 12   not run   not run   not run not run  not run not run
                                                     of 20 against a bar of 14,
                                                     fail
+05 engine sign-off                 7fd2089          routed, whole sign-off run +71.8 ps  0 ps      -0.7 ps 0        0       84,876 cells, 52.35%
 ================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
 
 Every timing figure so far is an estimate. Synthesis gives its own estimate
 of the layout, and placement is timed at the slow corner with ideal clocks.
 Paths through the window macros also rest on the typical-only SRAM model.
 The overflow figures are those of the global route estimate after placement.
-No run has yet reached the clock tree, routing, DRC or sign-off.
+Run 05 is the first to reach the clock tree, routing, DRC and a whole
+sign-off run. Its figures come from the sign-off command's own extraction
+and timing at every corner.
 
 The engine bench runs are ``copy_latency``, ``corners``, ``offsets``,
 ``staging``, ``errors``, ``backpressure`` and ``reset``. The cluster bench
@@ -62,4 +65,5 @@ Run 01, First Synthesis          engine sizes at both widths, and the choice of 
 Run 02, Engine Placement         engine outline, placement, equivalence and floorplan checks
 Run 03, Top Placement            top outline, the reset path that missed, and the budget change
 Run 04, Throughput               workload figure at both widths
+Run 05, First Engine Sign-off    the engine's first whole sign-off run, its misses and their causes
 ================================ ==============================================================
