@@ -231,8 +231,15 @@ endef
 $(eval $(call signoff_level,dcmp_engine,$(ENGINE_PLACED_STAGE)))
 $(eval $(call signoff_level,dcmp_cluster,$(SYNTH_DIR)/dcmp_cluster/synth.v))
 
+# Every level, then the project's own scripts; a failure of one does not
+# stop the others, and any failure fails the target
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+signoff:
+	status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) || status=1;) \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status
 
 # ======================================================================
 # Continuous integration
