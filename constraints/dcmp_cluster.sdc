@@ -90,17 +90,11 @@ set_input_delay  {*}$core -min 0                           [get_ports core_rst_n
 set_input_delay  {*}$csr  -max [expr {0.5 * $csr_period}]  [get_ports csr_rst_n]
 set_input_delay  {*}$csr  -min 0                           [get_ports csr_rst_n]
 
-# Scan, half of core_clk
-set_input_delay  {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_en scan_in[*]}]
+# Scan, a tenth of core_clk. Scan data carries nothing in this mode, since
+# scan_en is held low, but the engines' timing views keep their scan_in arcs
+# because a view has no mode. The ports stay timed, with the short budget of
+# a tester that holds them, so that no exception is needed.
+set_input_delay  {*}$core -max [expr {0.1 * $core_period}] [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -min 0                           [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {0.1 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0                           [get_ports {scan_out[*]}]
-
-# Scan data carries nothing in this mode: scan_en is held low, so every scan
-# flop selects its functional input. The engine's equivalence proof (placed
-# netlist against the RTL, scan_en at 0, scan ports removed) shows that scan
-# data reaches no functional state. The engine's timing view keeps its
-# scan_in arcs because a view has no mode, so the setup check on scan data
-# is dropped here; hold stays.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to   [get_ports {scan_out[*]}]

@@ -25,8 +25,16 @@ input_pct = [0, 50]
 
 [[timing.port]]
 name       = "scan_*"
+modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
+
+# Scan ports in the functional mode carry nothing and keep a tenth
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 # Shift mode keeps the functional budgets
 [[timing.port]]
@@ -54,6 +62,22 @@ name      = "s_axil_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.750]
 output_ns = [0.0, 0.750]
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the top's scan chain 3 passes from core_clk to csr_clk"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+          "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]",
+          "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+          "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits 1:0 select a byte of a 32-bit register and are ignored, and no writable register field lies in data bits 7:2 or 31:16 (the interface specification's register map)"
 
 # Engine partition, hardened
 [[macro]]
