@@ -21,3 +21,7 @@ set follow_tolerance     10.0
 # Hold repair keeps a few picoseconds in hand for flat timing with the
 # engines.
 set hold_margin          5.0
+
+# The repair on routed wires allows for the spread between the router's
+# extraction and the sign-off one, as in the engine
+set routed_hold_margin   12.0

@@ -33,8 +33,12 @@ add_pdn_connect -grid engines -layers {M7 M8}
 pdngen
 
 # Bump feed points
-# One point where a full M9 strap and a full M8 strap of a net cross, at
-# each bump of that net, written for the drop analysis of the sign-off.
+# Each bump of a net sits where a full M9 strap and a full M8 strap of
+# that net cross. Its pad touches the M9 strap along the pad's whole
+# length, so the drop analysis of the sign-off gets points 2 um apart on
+# the strap under the pad, not one point that would crowd the bump's
+# current into the thin M9 at its centre.
+set point_step 2.0
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set points [dict create VDD {} VSS {}]
@@ -64,7 +68,10 @@ foreach net_name {VDD VSS} {
     if {![on_bump_grid $x]} continue
     foreach y [lsort -real -unique $rows] {
       if {![on_bump_grid $y]} continue
-      dict lappend points $net_name [format {["M9", %.3f, %.3f]} $x $y]
+      for {set offset [expr {($point_step - $bump_size) / 2}]} {$offset < $bump_size / 2} \
+          {set offset [expr {$offset + $point_step}]} {
+        dict lappend points $net_name [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      }
     }
   }
 }

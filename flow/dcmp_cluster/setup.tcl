@@ -62,6 +62,7 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.60
 set setup_margin        70.0
+set port_buffer_cell    BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Scan
@@ -70,3 +71,4 @@ set scan_chains         4
 set scan_port_offset    0
 set scan_port_side      south
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
+set scan_enable_port    scan_en

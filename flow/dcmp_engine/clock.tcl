@@ -21,3 +21,9 @@ set follow_tolerance     10.0
 # Hold repair keeps a few picoseconds in hand, because hold inside the
 # engine reads worse in flat timing with the top than alone.
 set hold_margin          5.0
+
+# On extracted wires the sign-off extraction read hold up to 12 ps worse
+# than the router's own at single endpoints (a gated branch with a long
+# root net), and 6 ps at the 99th percentile, so the repair on routed
+# wires keeps 12 ps in hand.
+set routed_hold_margin   12.0

@@ -4,4 +4,4 @@
 
 # Setup and hold repair on the extracted wires, a few cells at a time
 repair_timing -setup -setup_margin 0.0 -few_cells
-repair_hold $hold_margin
+repair_hold $routed_hold_margin

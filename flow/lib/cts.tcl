@@ -133,7 +133,7 @@ report_clock_latency > $report_dir/cts_latency.rpt
 source $flow_dir/lib/repair_cells.tcl
 
 set cts_setup_margin 45.0
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $cts_setup_margin
 
 # Hold at both corners, with the delay cells

@@ -19,8 +19,16 @@ foreach region [[ord::get_db_block] getRegions] {
 
 estimate_parasitics -placement
 
+# Port buffers
+# The buffer command leaves out ports under case analysis, so the scan
+# enable gets its buffer by hand.
+buffer_ports -buffer_cell $port_buffer_cell
+insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $scan_enable_port]] \
+  -buffer_name port_buffer_$scan_enable_port
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout
-repair_design
+repair_design_all_modes
 
 # Setup, with the placement stage margin
 repair_timing -setup -setup_margin $setup_margin

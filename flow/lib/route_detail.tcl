@@ -35,7 +35,7 @@ report_worst_slack -min
 source $flow_dir/lib/repair_cells.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -few_cells
-repair_hold $hold_margin
+repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

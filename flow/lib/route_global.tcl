@@ -33,7 +33,7 @@ report_worst_slack -min
 source $flow_dir/lib/repair_cells.tcl
 
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $route_setup_margin
 
 # Hold at both corners, with the delay cells

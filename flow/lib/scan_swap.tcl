@@ -8,7 +8,7 @@
 # its connections moved over. Scan inputs stay open until stitching.
 set block         [ord::get_db_block]
 set db            [ord::get_db]
-set scan_enable   [[$block findBTerm scan_en] getNet]
+set scan_enable   [[$block findBTerm $scan_enable_port] getNet]
 set swapped       0
 
 foreach inst [$block getInsts] {

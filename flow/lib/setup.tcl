@@ -47,6 +47,18 @@ proc read_constraints {} {
   }
 }
 
+# The functional constraints hold the scan enable constant, and the
+# timer then gives its net no slew, so electrical repair would leave it
+# with all its loads. The case analysis is lifted while the repair runs,
+# so that the enable gets a buffer tree, and set again after it.
+proc repair_design_all_modes {} {
+  set port  [get_ports $::scan_enable_port]
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  unset_case_analysis $port
+  repair_design
+  set_case_analysis $value $port
+}
+
 proc load_stage {stage} {
   read_db $::stage_dir/$stage.odb
   read_constraints
