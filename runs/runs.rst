@@ -6,7 +6,7 @@ Rhinoceros-DCMP Run Log
 ======
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
-are listed in the following table. Runs 01 to 05 each have a record of their
+are listed in the following table. Runs 01 to 06 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
 ================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
@@ -29,6 +29,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                     of 20 against a bar of 14,
                                                     fail
 05 engine sign-off                 7fd2089          routed, whole sign-off run +71.8 ps  0 ps      -0.7 ps 0        0       84,876 cells, 52.35%
+06 top sign-off, stopped           52c0fcc          routed, sign-off stopped   -4.3 ps   -6.3 ps   -11.4 ps 0        not run die 1,118.880 x 671.220 um
 ================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
 
 Every timing figure so far is an estimate. Synthesis gives its own estimate
@@ -66,4 +67,5 @@ Run 02, Engine Placement         engine outline, placement, equivalence and floo
 Run 03, Top Placement            top outline, the reset path that missed, and the budget change
 Run 04, Throughput               workload figure at both widths
 Run 05, First Engine Sign-off    the engine's first whole sign-off run, its misses and their causes
+Run 06, First Top Sign-off       the top's first sign-off run, stopped for memory, and its misses
 ================================ ==============================================================
