@@ -9,28 +9,28 @@ The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
 are listed in the following table. Runs 01 to 06 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
-================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
-run                                commit           stage reached              WNS       TNS       hold    overflow DRC     area or cells
-================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
-01 engine synthesis, width 8       8091249          synthesis                  +7 ps     not run   not run not run  not run 62,719 cells, 30,956 um2
-01 engine synthesis, width 16      8091249          synthesis                  +28 ps    not run   not run not run  not run 76,164 cells, 32,520 um2
-01 top synthesis                   f8add66          synthesis                  0 ps      not run   not run not run  not run 41,233 cells, 5,948 um2
-02 engine placement                f8add66          detailed placement         +94.2 ps  0 ps      not run 0        not run 86,559 instances, 51.5%
-03 top placement                   f8add66          detailed placement         -101.3 ps -194.5 ps not run 0        not run die 1,118.880 x 671.220 um
-03 top placement, reset budget     cac6504          detailed placement         +78.8 ps  0 ps      not run 0        not run die 1,118.880 x 671.220 um
-04 workload, width 16              not recorded     cluster bench, 2.086 B a   not run   not run   not run not run  not run not run
+================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
+run                                commit           stage reached              WNS       TNS       hold     overflow DRC     area or cells
+================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
+01 engine synthesis, width 8       8091249          synthesis                  +7 ps     not run   not run  not run  not run 62,719 cells, 30,956 um2
+01 engine synthesis, width 16      8091249          synthesis                  +28 ps    not run   not run  not run  not run 76,164 cells, 32,520 um2
+01 top synthesis                   f8add66          synthesis                  0 ps      not run   not run  not run  not run 41,233 cells, 5,948 um2
+02 engine placement                f8add66          detailed placement         +94.2 ps  0 ps      not run  0        not run 86,559 instances, 51.5%
+03 top placement                   f8add66          detailed placement         -101.3 ps -194.5 ps not run  0        not run die 1,118.880 x 671.220 um
+03 top placement, reset budget     cac6504          detailed placement         +78.8 ps  0 ps      not run  0        not run die 1,118.880 x 671.220 um
+04 workload, width 16              not recorded     cluster bench, 2.086 B a   not run   not run   not run  not run  not run not run
                                                     cycle per offset
-04 workload, width 8               f8add66          cluster bench, 4.171 B a   not run   not run   not run not run  not run not run
+04 workload, width 8               f8add66          cluster bench, 4.171 B a   not run   not run   not run  not run  not run not run
                                                     cycle per offset
-engine bench, 7 runs               8fe1dfc, f8add66 engine bench, all pass,    not run   not run   not run not run  not run not run
+engine bench, 7 runs               8fe1dfc, f8add66 engine bench, all pass,    not run   not run   not run  not run  not run not run
                                                     copy latency 10 cycles
-cluster bench, 8 runs              f8add66          cluster bench, all pass    not run   not run   not run not run  not run not run
-engine mutants                     not recorded     mutants, control draw 12   not run   not run   not run not run  not run not run
+cluster bench, 8 runs              f8add66          cluster bench, all pass    not run   not run   not run  not run  not run not run
+engine mutants                     not recorded     mutants, control draw 12   not run   not run   not run  not run  not run not run
                                                     of 20 against a bar of 14,
                                                     fail
-05 engine sign-off                 7fd2089          routed, whole sign-off run +71.8 ps  0 ps      -0.7 ps 0        0       84,876 cells, 52.35%
+05 engine sign-off                 7fd2089          routed, whole sign-off run +71.8 ps  0 ps      -0.7 ps  0        0       84,876 cells, 52.35%
 06 top sign-off, stopped           52c0fcc          routed, sign-off stopped   -4.3 ps   -6.3 ps   -11.4 ps 0        not run die 1,118.880 x 671.220 um
-================================== ================ ========================== ========= ========= ======= ======== ======= ===========================
+================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 Every timing figure so far is an estimate. Synthesis gives its own estimate
 of the layout, and placement is timed at the slow corner with ideal clocks.
