@@ -32,13 +32,13 @@ engine mutants                     not recorded     mutants, control draw 12   n
 06 top sign-off, stopped           52c0fcc          routed, sign-off stopped   -4.3 ps   -6.3 ps   -11.4 ps 0        not run die 1,118.880 x 671.220 um
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
-Every timing figure so far is an estimate. Synthesis gives its own estimate
+The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
 of the layout, and placement is timed at the slow corner with ideal clocks.
 Paths through the window macros also rest on the typical-only SRAM model.
 The overflow figures are those of the global route estimate after placement.
-Run 05 is the first to reach the clock tree, routing, DRC and a whole
-sign-off run. Its figures come from the sign-off command's own extraction
-and timing at every corner.
+Runs 05 and 06 reach the clock tree, routing and the sign-off command, whose
+own extraction and timing at every corner give their figures (the worst
+over corners and modes in the table).
 
 The engine bench runs are ``copy_latency``, ``corners``, ``offsets``,
 ``staging``, ``errors``, ``backpressure`` and ``reset``. The cluster bench
