@@ -237,6 +237,7 @@ $(eval $(call signoff_level,dcmp_cluster,$(SYNTH_DIR)/dcmp_cluster/synth.v))
 signoff:
 	status=0; \
 	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) || status=1;) \
+	$(MAKE) xcheck-engine xcheck-cluster || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
@@ -251,6 +252,7 @@ ci: model-test $(foreach level,$(LEVELS),lock-$(level))
 	$(MAKE) equiv
 	$(MAKE) early-dcmp_engine early-dcmp_cluster
 	$(MAKE) pnr-check
+	$(MAKE) xcheck-engine xcheck-cluster
 
 # Reference model against the Snappy library, and the case files against
 # a fresh run of their generator
