@@ -10,11 +10,12 @@ counters. The block has two levels: the top `dcmp_cluster` and the partition
 `dcmp_engine`, hardened once and placed eight times, each engine with 16 window
 SRAMs (128 macros in all).
 
-![Cluster floorplan after placement](doc/images/cluster_placed.png)
+![Cluster after routing](doc/images/cluster_routed.png)
 
-*The cluster after detailed placement (commit cac6504): two mirrored rows of four
-engines across the spine, ingress pins on the west edge, egress on the east edge,
-clocks, resets, AXI4-Lite and scan at the south middle. Drawn by `flow/lib/picture.tcl`.*
+*The cluster after detailed routing (commit 52c0fcc): two mirrored rows of four
+engines across the spine that holds the top logic, ingress pins on the west edge,
+egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
+Drawn by `flow/lib/picture.tcl`.*
 
 **The design is not signed off.** Both levels are placed at full size at 937.5 ps;
 clock trees, routing and a whole sign-off run are still to come. Open items stand in
