@@ -22,6 +22,7 @@ set follow_tolerance     10.0
 # engines.
 set hold_margin          5.0
 
-# The repair on routed wires allows for the spread between the router's
-# extraction and the sign-off one, as in the engine
-set routed_hold_margin   12.0
+# On extracted wires the sign-off extraction read hold up to 6 ps worse
+# than the router's own at endpoints under 15 ps, so the repair on
+# routed wires keeps 8 ps in hand.
+set routed_hold_margin   8.0
