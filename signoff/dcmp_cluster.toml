@@ -2,7 +2,7 @@
 # dcmp_cluster.toml    Sign-off configuration of the cluster top
 # ----------------------------------------------------------------------
 
-include  = "signoff/dcmp_cluster.limits.toml"
+include  = ["signoff/dcmp_cluster.limits.toml", "signoff/dcmp_cluster.bumps.toml"]
 design   = "designs/dcmp_cluster.json"
 patience = 4
 
@@ -107,8 +107,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
 
-# Bump feed points of the top grid, as flow/dcmp_cluster/pdn.tcl writes them
-# (build/pnr/dcmp_cluster/bumps.toml): 16 um pads at 50 um per rail
+# Each engine at its own sign-off workload power
 [power]
-sources.VDD = [["M9", 51.080, 51.080], ["M9", 51.080, 101.080], ["M9", 51.080, 151.080], ["M9", 51.080, 201.080], ["M9", 51.080, 251.080], ["M9", 51.080, 301.080], ["M9", 51.080, 351.080], ["M9", 51.080, 401.080], ["M9", 51.080, 451.080], ["M9", 51.080, 501.080], ["M9", 51.080, 551.080], ["M9", 51.080, 601.080], ["M9", 51.080, 651.080], ["M9", 101.080, 51.080], ["M9", 101.080, 101.080], ["M9", 101.080, 151.080], ["M9", 101.080, 201.080], ["M9", 101.080, 251.080], ["M9", 101.080, 301.080], ["M9", 101.080, 351.080], ["M9", 101.080, 401.080], ["M9", 101.080, 451.080], ["M9", 101.080, 501.080], ["M9", 101.080, 551.080], ["M9", 101.080, 601.080], ["M9", 101.080, 651.080], ["M9", 151.080, 51.080], ["M9", 151.080, 101.080], ["M9", 151.080, 151.080], ["M9", 151.080, 201.080], ["M9", 151.080, 251.080], ["M9", 151.080, 301.080], ["M9", 151.080, 351.080], ["M9", 151.080, 401.080], ["M9", 151.080, 451.080], ["M9", 151.080, 501.080], ["M9", 151.080, 551.080], ["M9", 151.080, 601.080], ["M9", 151.080, 651.080], ["M9", 201.080, 51.080], ["M9", 201.080, 101.080], ["M9", 201.080, 151.080], ["M9", 201.080, 201.080], ["M9", 201.080, 251.080], ["M9", 201.080, 301.080], ["M9", 201.080, 351.080], ["M9", 201.080, 401.080], ["M9", 201.080, 451.080], ["M9", 201.080, 501.080], ["M9", 201.080, 551.080], ["M9", 201.080, 601.080], ["M9", 201.080, 651.080], ["M9", 251.080, 51.080], ["M9", 251.080, 101.080], ["M9", 251.080, 151.080], ["M9", 251.080, 201.080], ["M9", 251.080, 251.080], ["M9", 251.080, 301.080], ["M9", 251.080, 351.080], ["M9", 251.080, 401.080], ["M9", 251.080, 451.080], ["M9", 251.080, 501.080], ["M9", 251.080, 551.080], ["M9", 251.080, 601.080], ["M9", 251.080, 651.080], ["M9", 301.080, 51.080], ["M9", 301.080, 101.080], ["M9", 301.080, 151.080], ["M9", 301.080, 201.080], ["M9", 301.080, 251.080], ["M9", 301.080, 301.080], ["M9", 301.080, 351.080], ["M9", 301.080, 401.080], ["M9", 301.080, 451.080], ["M9", 301.080, 501.080], ["M9", 301.080, 551.080], ["M9", 301.080, 601.080], ["M9", 301.080, 651.080], ["M9", 351.080, 51.080], ["M9", 351.080, 101.080], ["M9", 351.080, 151.080], ["M9", 351.080, 201.080], ["M9", 351.080, 251.080], ["M9", 351.080, 301.080], ["M9", 351.080, 351.080], ["M9", 351.080, 401.080], ["M9", 351.080, 451.080], ["M9", 351.080, 501.080], ["M9", 351.080, 551.080], ["M9", 351.080, 601.080], ["M9", 351.080, 651.080], ["M9", 401.080, 51.080], ["M9", 401.080, 101.080], ["M9", 401.080, 151.080], ["M9", 401.080, 201.080], ["M9", 401.080, 251.080], ["M9", 401.080, 301.080], ["M9", 401.080, 351.080], ["M9", 401.080, 401.080], ["M9", 401.080, 451.080], ["M9", 401.080, 501.080], ["M9", 401.080, 551.080], ["M9", 401.080, 601.080], ["M9", 401.080, 651.080], ["M9", 451.080, 51.080], ["M9", 451.080, 101.080], ["M9", 451.080, 151.080], ["M9", 451.080, 201.080], ["M9", 451.080, 251.080], ["M9", 451.080, 301.080], ["M9", 451.080, 351.080], ["M9", 451.080, 401.080], ["M9", 451.080, 451.080], ["M9", 451.080, 501.080], ["M9", 451.080, 551.080], ["M9", 451.080, 601.080], ["M9", 451.080, 651.080], ["M9", 501.080, 51.080], ["M9", 501.080, 101.080], ["M9", 501.080, 151.080], ["M9", 501.080, 201.080], ["M9", 501.080, 251.080], ["M9", 501.080, 301.080], ["M9", 501.080, 351.080], ["M9", 501.080, 401.080], ["M9", 501.080, 451.080], ["M9", 501.080, 501.080], ["M9", 501.080, 551.080], ["M9", 501.080, 601.080], ["M9", 501.080, 651.080], ["M9", 551.080, 51.080], ["M9", 551.080, 101.080], ["M9", 551.080, 151.080], ["M9", 551.080, 201.080], ["M9", 551.080, 251.080], ["M9", 551.080, 301.080], ["M9", 551.080, 351.080], ["M9", 551.080, 401.080], ["M9", 551.080, 451.080], ["M9", 551.080, 501.080], ["M9", 551.080, 551.080], ["M9", 551.080, 601.080], ["M9", 551.080, 651.080], ["M9", 601.080, 51.080], ["M9", 601.080, 101.080], ["M9", 601.080, 151.080], ["M9", 601.080, 201.080], ["M9", 601.080, 251.080], ["M9", 601.080, 301.080], ["M9", 601.080, 351.080], ["M9", 601.080, 401.080], ["M9", 601.080, 451.080], ["M9", 601.080, 501.080], ["M9", 601.080, 551.080], ["M9", 601.080, 601.080], ["M9", 601.080, 651.080], ["M9", 651.080, 51.080], ["M9", 651.080, 101.080], ["M9", 651.080, 151.080], ["M9", 651.080, 201.080], ["M9", 651.080, 251.080], ["M9", 651.080, 301.080], ["M9", 651.080, 351.080], ["M9", 651.080, 401.080], ["M9", 651.080, 451.080], ["M9", 651.080, 501.080], ["M9", 651.080, 551.080], ["M9", 651.080, 601.080], ["M9", 651.080, 651.080], ["M9", 701.080, 51.080], ["M9", 701.080, 101.080], ["M9", 701.080, 151.080], ["M9", 701.080, 201.080], ["M9", 701.080, 251.080], ["M9", 701.080, 301.080], ["M9", 701.080, 351.080], ["M9", 701.080, 401.080], ["M9", 701.080, 451.080], ["M9", 701.080, 501.080], ["M9", 701.080, 551.080], ["M9", 701.080, 601.080], ["M9", 701.080, 651.080], ["M9", 751.080, 51.080], ["M9", 751.080, 101.080], ["M9", 751.080, 151.080], ["M9", 751.080, 201.080], ["M9", 751.080, 251.080], ["M9", 751.080, 301.080], ["M9", 751.080, 351.080], ["M9", 751.080, 401.080], ["M9", 751.080, 451.080], ["M9", 751.080, 501.080], ["M9", 751.080, 551.080], ["M9", 751.080, 601.080], ["M9", 751.080, 651.080], ["M9", 801.080, 51.080], ["M9", 801.080, 101.080], ["M9", 801.080, 151.080], ["M9", 801.080, 201.080], ["M9", 801.080, 251.080], ["M9", 801.080, 301.080], ["M9", 801.080, 351.080], ["M9", 801.080, 401.080], ["M9", 801.080, 451.080], ["M9", 801.080, 501.080], ["M9", 801.080, 551.080], ["M9", 801.080, 601.080], ["M9", 801.080, 651.080], ["M9", 851.080, 51.080], ["M9", 851.080, 101.080], ["M9", 851.080, 151.080], ["M9", 851.080, 201.080], ["M9", 851.080, 251.080], ["M9", 851.080, 301.080], ["M9", 851.080, 351.080], ["M9", 851.080, 401.080], ["M9", 851.080, 451.080], ["M9", 851.080, 501.080], ["M9", 851.080, 551.080], ["M9", 851.080, 601.080], ["M9", 851.080, 651.080], ["M9", 901.080, 51.080], ["M9", 901.080, 101.080], ["M9", 901.080, 151.080], ["M9", 901.080, 201.080], ["M9", 901.080, 251.080], ["M9", 901.080, 301.080], ["M9", 901.080, 351.080], ["M9", 901.080, 401.080], ["M9", 901.080, 451.080], ["M9", 901.080, 501.080], ["M9", 901.080, 551.080], ["M9", 901.080, 601.080], ["M9", 901.080, 651.080], ["M9", 951.080, 51.080], ["M9", 951.080, 101.080], ["M9", 951.080, 151.080], ["M9", 951.080, 201.080], ["M9", 951.080, 251.080], ["M9", 951.080, 301.080], ["M9", 951.080, 351.080], ["M9", 951.080, 401.080], ["M9", 951.080, 451.080], ["M9", 951.080, 501.080], ["M9", 951.080, 551.080], ["M9", 951.080, 601.080], ["M9", 951.080, 651.080], ["M9", 1001.080, 51.080], ["M9", 1001.080, 101.080], ["M9", 1001.080, 151.080], ["M9", 1001.080, 201.080], ["M9", 1001.080, 251.080], ["M9", 1001.080, 301.080], ["M9", 1001.080, 351.080], ["M9", 1001.080, 401.080], ["M9", 1001.080, 451.080], ["M9", 1001.080, 501.080], ["M9", 1001.080, 551.080], ["M9", 1001.080, 601.080], ["M9", 1001.080, 651.080], ["M9", 1051.080, 51.080], ["M9", 1051.080, 101.080], ["M9", 1051.080, 151.080], ["M9", 1051.080, 201.080], ["M9", 1051.080, 251.080], ["M9", 1051.080, 301.080], ["M9", 1051.080, 351.080], ["M9", 1051.080, 401.080], ["M9", 1051.080, 451.080], ["M9", 1051.080, 501.080], ["M9", 1051.080, 551.080], ["M9", 1051.080, 601.080], ["M9", 1051.080, 651.080], ["M9", 1101.080, 51.080], ["M9", 1101.080, 101.080], ["M9", 1101.080, 151.080], ["M9", 1101.080, 201.080], ["M9", 1101.080, 251.080], ["M9", 1101.080, 301.080], ["M9", 1101.080, 351.080], ["M9", 1101.080, 401.080], ["M9", 1101.080, 451.080], ["M9", 1101.080, 501.080], ["M9", 1101.080, 551.080], ["M9", 1101.080, 601.080], ["M9", 1101.080, 651.080]]
-sources.VSS = [["M9", 26.080, 26.080], ["M9", 26.080, 76.080], ["M9", 26.080, 126.080], ["M9", 26.080, 176.080], ["M9", 26.080, 226.080], ["M9", 26.080, 276.080], ["M9", 26.080, 326.080], ["M9", 26.080, 376.080], ["M9", 26.080, 426.080], ["M9", 26.080, 476.080], ["M9", 26.080, 526.080], ["M9", 26.080, 576.080], ["M9", 26.080, 626.080], ["M9", 76.080, 26.080], ["M9", 76.080, 76.080], ["M9", 76.080, 126.080], ["M9", 76.080, 176.080], ["M9", 76.080, 226.080], ["M9", 76.080, 276.080], ["M9", 76.080, 326.080], ["M9", 76.080, 376.080], ["M9", 76.080, 426.080], ["M9", 76.080, 476.080], ["M9", 76.080, 526.080], ["M9", 76.080, 576.080], ["M9", 76.080, 626.080], ["M9", 126.080, 26.080], ["M9", 126.080, 76.080], ["M9", 126.080, 126.080], ["M9", 126.080, 176.080], ["M9", 126.080, 226.080], ["M9", 126.080, 276.080], ["M9", 126.080, 326.080], ["M9", 126.080, 376.080], ["M9", 126.080, 426.080], ["M9", 126.080, 476.080], ["M9", 126.080, 526.080], ["M9", 126.080, 576.080], ["M9", 126.080, 626.080], ["M9", 176.080, 26.080], ["M9", 176.080, 76.080], ["M9", 176.080, 126.080], ["M9", 176.080, 176.080], ["M9", 176.080, 226.080], ["M9", 176.080, 276.080], ["M9", 176.080, 326.080], ["M9", 176.080, 376.080], ["M9", 176.080, 426.080], ["M9", 176.080, 476.080], ["M9", 176.080, 526.080], ["M9", 176.080, 576.080], ["M9", 176.080, 626.080], ["M9", 226.080, 26.080], ["M9", 226.080, 76.080], ["M9", 226.080, 126.080], ["M9", 226.080, 176.080], ["M9", 226.080, 226.080], ["M9", 226.080, 276.080], ["M9", 226.080, 326.080], ["M9", 226.080, 376.080], ["M9", 226.080, 426.080], ["M9", 226.080, 476.080], ["M9", 226.080, 526.080], ["M9", 226.080, 576.080], ["M9", 226.080, 626.080], ["M9", 276.080, 26.080], ["M9", 276.080, 76.080], ["M9", 276.080, 126.080], ["M9", 276.080, 176.080], ["M9", 276.080, 226.080], ["M9", 276.080, 276.080], ["M9", 276.080, 326.080], ["M9", 276.080, 376.080], ["M9", 276.080, 426.080], ["M9", 276.080, 476.080], ["M9", 276.080, 526.080], ["M9", 276.080, 576.080], ["M9", 276.080, 626.080], ["M9", 326.080, 26.080], ["M9", 326.080, 76.080], ["M9", 326.080, 126.080], ["M9", 326.080, 176.080], ["M9", 326.080, 226.080], ["M9", 326.080, 276.080], ["M9", 326.080, 326.080], ["M9", 326.080, 376.080], ["M9", 326.080, 426.080], ["M9", 326.080, 476.080], ["M9", 326.080, 526.080], ["M9", 326.080, 576.080], ["M9", 326.080, 626.080], ["M9", 376.080, 26.080], ["M9", 376.080, 76.080], ["M9", 376.080, 126.080], ["M9", 376.080, 176.080], ["M9", 376.080, 226.080], ["M9", 376.080, 276.080], ["M9", 376.080, 326.080], ["M9", 376.080, 376.080], ["M9", 376.080, 426.080], ["M9", 376.080, 476.080], ["M9", 376.080, 526.080], ["M9", 376.080, 576.080], ["M9", 376.080, 626.080], ["M9", 426.080, 26.080], ["M9", 426.080, 76.080], ["M9", 426.080, 126.080], ["M9", 426.080, 176.080], ["M9", 426.080, 226.080], ["M9", 426.080, 276.080], ["M9", 426.080, 326.080], ["M9", 426.080, 376.080], ["M9", 426.080, 426.080], ["M9", 426.080, 476.080], ["M9", 426.080, 526.080], ["M9", 426.080, 576.080], ["M9", 426.080, 626.080], ["M9", 476.080, 26.080], ["M9", 476.080, 76.080], ["M9", 476.080, 126.080], ["M9", 476.080, 176.080], ["M9", 476.080, 226.080], ["M9", 476.080, 276.080], ["M9", 476.080, 326.080], ["M9", 476.080, 376.080], ["M9", 476.080, 426.080], ["M9", 476.080, 476.080], ["M9", 476.080, 526.080], ["M9", 476.080, 576.080], ["M9", 476.080, 626.080], ["M9", 526.080, 26.080], ["M9", 526.080, 76.080], ["M9", 526.080, 126.080], ["M9", 526.080, 176.080], ["M9", 526.080, 226.080], ["M9", 526.080, 276.080], ["M9", 526.080, 326.080], ["M9", 526.080, 376.080], ["M9", 526.080, 426.080], ["M9", 526.080, 476.080], ["M9", 526.080, 526.080], ["M9", 526.080, 576.080], ["M9", 526.080, 626.080], ["M9", 576.080, 26.080], ["M9", 576.080, 76.080], ["M9", 576.080, 126.080], ["M9", 576.080, 176.080], ["M9", 576.080, 226.080], ["M9", 576.080, 276.080], ["M9", 576.080, 326.080], ["M9", 576.080, 376.080], ["M9", 576.080, 426.080], ["M9", 576.080, 476.080], ["M9", 576.080, 526.080], ["M9", 576.080, 576.080], ["M9", 576.080, 626.080], ["M9", 626.080, 26.080], ["M9", 626.080, 76.080], ["M9", 626.080, 126.080], ["M9", 626.080, 176.080], ["M9", 626.080, 226.080], ["M9", 626.080, 276.080], ["M9", 626.080, 326.080], ["M9", 626.080, 376.080], ["M9", 626.080, 426.080], ["M9", 626.080, 476.080], ["M9", 626.080, 526.080], ["M9", 626.080, 576.080], ["M9", 626.080, 626.080], ["M9", 676.080, 26.080], ["M9", 676.080, 76.080], ["M9", 676.080, 126.080], ["M9", 676.080, 176.080], ["M9", 676.080, 226.080], ["M9", 676.080, 276.080], ["M9", 676.080, 326.080], ["M9", 676.080, 376.080], ["M9", 676.080, 426.080], ["M9", 676.080, 476.080], ["M9", 676.080, 526.080], ["M9", 676.080, 576.080], ["M9", 676.080, 626.080], ["M9", 726.080, 26.080], ["M9", 726.080, 76.080], ["M9", 726.080, 126.080], ["M9", 726.080, 176.080], ["M9", 726.080, 226.080], ["M9", 726.080, 276.080], ["M9", 726.080, 326.080], ["M9", 726.080, 376.080], ["M9", 726.080, 426.080], ["M9", 726.080, 476.080], ["M9", 726.080, 526.080], ["M9", 726.080, 576.080], ["M9", 726.080, 626.080], ["M9", 776.080, 26.080], ["M9", 776.080, 76.080], ["M9", 776.080, 126.080], ["M9", 776.080, 176.080], ["M9", 776.080, 226.080], ["M9", 776.080, 276.080], ["M9", 776.080, 326.080], ["M9", 776.080, 376.080], ["M9", 776.080, 426.080], ["M9", 776.080, 476.080], ["M9", 776.080, 526.080], ["M9", 776.080, 576.080], ["M9", 776.080, 626.080], ["M9", 826.080, 26.080], ["M9", 826.080, 76.080], ["M9", 826.080, 126.080], ["M9", 826.080, 176.080], ["M9", 826.080, 226.080], ["M9", 826.080, 276.080], ["M9", 826.080, 326.080], ["M9", 826.080, 376.080], ["M9", 826.080, 426.080], ["M9", 826.080, 476.080], ["M9", 826.080, 526.080], ["M9", 826.080, 576.080], ["M9", 826.080, 626.080], ["M9", 876.080, 26.080], ["M9", 876.080, 76.080], ["M9", 876.080, 126.080], ["M9", 876.080, 176.080], ["M9", 876.080, 226.080], ["M9", 876.080, 276.080], ["M9", 876.080, 326.080], ["M9", 876.080, 376.080], ["M9", 876.080, 426.080], ["M9", 876.080, 476.080], ["M9", 876.080, 526.080], ["M9", 876.080, 576.080], ["M9", 876.080, 626.080], ["M9", 926.080, 26.080], ["M9", 926.080, 76.080], ["M9", 926.080, 126.080], ["M9", 926.080, 176.080], ["M9", 926.080, 226.080], ["M9", 926.080, 276.080], ["M9", 926.080, 326.080], ["M9", 926.080, 376.080], ["M9", 926.080, 426.080], ["M9", 926.080, 476.080], ["M9", 926.080, 526.080], ["M9", 926.080, 576.080], ["M9", 926.080, 626.080], ["M9", 976.080, 26.080], ["M9", 976.080, 76.080], ["M9", 976.080, 126.080], ["M9", 976.080, 176.080], ["M9", 976.080, 226.080], ["M9", 976.080, 276.080], ["M9", 976.080, 326.080], ["M9", 976.080, 376.080], ["M9", 976.080, 426.080], ["M9", 976.080, 476.080], ["M9", 976.080, 526.080], ["M9", 976.080, 576.080], ["M9", 976.080, 626.080], ["M9", 1026.080, 26.080], ["M9", 1026.080, 76.080], ["M9", 1026.080, 126.080], ["M9", 1026.080, 176.080], ["M9", 1026.080, 226.080], ["M9", 1026.080, 276.080], ["M9", 1026.080, 326.080], ["M9", 1026.080, 376.080], ["M9", 1026.080, 426.080], ["M9", 1026.080, 476.080], ["M9", 1026.080, 526.080], ["M9", 1026.080, 576.080], ["M9", 1026.080, 626.080], ["M9", 1076.080, 26.080], ["M9", 1076.080, 76.080], ["M9", 1076.080, 126.080], ["M9", 1076.080, 176.080], ["M9", 1076.080, 226.080], ["M9", 1076.080, 276.080], ["M9", 1076.080, 326.080], ["M9", 1076.080, 376.080], ["M9", 1076.080, 426.080], ["M9", 1076.080, 476.080], ["M9", 1076.080, 526.080], ["M9", 1076.080, 576.080], ["M9", 1076.080, 626.080]]
+macro_mw.dcmp_engine = 111.85
