@@ -1,0 +1,14 @@
+name,figure,value
+dcmp_engine,bench_copy_latency_cycles,10
+dcmp_engine,cell_area_um2,12749.9
+dcmp_engine,core_area_um2,66932.9
+dcmp_engine,die_area_um2,68055.2
+dcmp_engine,excepted_endpoints,0
+dcmp_engine,exceptions,2
+dcmp_engine,hold_slack_ns,0.004149
+dcmp_engine,period_ns,0.9375
+dcmp_engine,power_mw,112.083
+dcmp_engine,setup_slack_ns,0.049378
+dcmp_engine,synth_cells,62703
+dcmp_engine,timed_endpoints,78158
+dcmp_engine,wire_length_um,1.6051e+06
