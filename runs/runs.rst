@@ -6,7 +6,7 @@ Rhinoceros-DCMP Run Log
 ======
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
-are listed in the following table. Runs 01 to 06 each have a record of their
+are listed in the following table. Runs 01 to 07 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
@@ -30,13 +30,15 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                     fail
 05 engine sign-off                 7fd2089          routed, whole sign-off run +71.8 ps  0 ps      -0.7 ps  0        0       84,876 cells, 52.35%
 06 top sign-off, stopped           52c0fcc          routed, sign-off stopped   -4.3 ps   -6.3 ps   -11.4 ps 0        not run die 1,118.880 x 671.220 um
+07 engine sign-off, recorded       8acb990          routed, whole sign-off run +49.4 ps  0 ps      +4.1 ps  0        0       90,828 cells, 52.91%
+07a engine routing check again     8acb990          routing check passes       not run   not run   not run  0        0       90,828 cells
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
 of the layout, and placement is timed at the slow corner with ideal clocks.
 Paths through the window macros also rest on the typical-only SRAM model.
 The overflow figures are those of the global route estimate after placement.
-Runs 05 and 06 reach the clock tree, routing and the sign-off command, whose
+Runs 05 to 07 reach the clock tree, routing and the sign-off command, whose
 own extraction and timing at every corner give their figures (the worst
 over corners and modes in the table).
 
@@ -68,4 +70,5 @@ Run 03, Top Placement            top outline, the reset path that missed, and th
 Run 04, Throughput               workload figure at both widths
 Run 05, First Engine Sign-off    the engine's first whole sign-off run, its misses and their causes
 Run 06, First Top Sign-off       the top's first sign-off run, stopped for memory, and its misses
+Run 07, Recorded Engine Sign-off the engine after its fixes, recorded, with the routing check again
 ================================ ==============================================================
