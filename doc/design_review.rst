@@ -79,16 +79,18 @@ R7   The engine's port registers are clocked  serious  The top's tree treats eac
      hold at the fast corner misses by about           minimum input delay of 0 ps that the       because it needs the clock tree and routing of
      54 ps a bit, about 19,000 delay cells,            engine meets alone.                        both levels.
      while each level passes alone.
-R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold report at the fast corner after
-     engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and the clock tree and after routing, with the
-     against about 31 ps of clock to output,           hold repair is counted in the outline      delay cells on macro inputs counted. No
-     which would take 4,400 to 11,000 delay            before it is fixed.                        recorded run yet.
-     cells an engine and 60 to 150 ps of the
-     bank request path.
-R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from               Cluster sign-off timing on those paths, not
-     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   yet run. The first placement of the top meets
-     uncertainty.                                      and count and 300 ps from the queue flops  the egress outputs by 87 ps (estimate).
-                                                       to the pins.
+R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold at the fast corner after the clock
+     engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and tree (+5.2 ps, flow estimate) and at sign-off
+     against about 31 ps of clock to output,           hold repair is counted in the outline      after routing (+4.1 ps, run 07 of the run
+     which would take 4,400 to 11,000 delay            before it is fixed.                        log), with 62 delay cells on the macro inputs
+     cells an engine and 60 to 150 ps of the                                                      counted in the routed engine; the macro clocks
+     bank request path.                                                                           lead their input registers by 43 to 58 ps at
+                                                                                                  the fast corner.
+R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from               Cluster sign-off timing, run 08 of the run
+     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   log. The egress outputs meet, and
+     uncertainty.                                      and count and 300 ps from the queue flops  m_axis_tready to the queue's pointer misses
+                                                       to the pins.                               setup by 26.5 ps on 18 endpoints, which stands
+                                                                                                  on the pending list.
 R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank       Cluster bench ``test=back_to_back``,
      priority, credits had to count flop               priority, the input buffer holds two       back-to-back chunks on the case
      entries, 12 input beats an engine to              beats, and the credit is the reserved      ``back_to_back`` with the ingress rate while

@@ -17,34 +17,40 @@ engines across the spine that holds the top logic, ingress pins on the west edge
 egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
 Drawn by `flow/lib/picture.tcl`.*
 
-**The design is not signed off.** Both levels are placed at full size at 937.5 ps;
-clock trees, routing and a whole sign-off run are still to come. Open items stand in
-`signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS at 937.5 ps and have
+had whole sign-off runs. The engine passes every check but the mutant bar in control
+logic. The top misses setup on the `m_axis_tready` paths and its static drop, and both
+levels miss the RC correlation target. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the commit and the run that made it. Placement figures are
-estimates of the placer (ideal clocks, no extraction); the top's rest on an abstract of
-the placed engine, and SRAM paths on the typical-only SRAM model, so they are estimates.
+Each figure names the commit and the run of the run log (`runs/runs.rst`) that made it.
+Paths through the window SRAMs, and the SRAM power, rest on the typical-only SRAM view,
+so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine setup slack after placement, slow corner | at least the 70 ps placement margin | +94.2 ps, TNS 0 | f8add66, `make pnr-engine pnr-report` |
-| top setup slack after placement, slow corner | at least the 70 ps placement margin | +78.8 ps, TNS 0 | cac6504, `make pnr-cluster pnr-report-cluster` |
-| setup and hold at sign-off, SS and FF, every mode | 0 ps | not run | |
-| copy latency | at most 13 cycles | 10 cycles | f8add66, `make ci` (engine bench `test=copy_latency`) |
-| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | f8add66, `make ci` (cluster bench `test=workload`) |
-| engine utilization | 52% | 51.5% | f8add66, `make pnr-engine` |
-| channels between engines | at most 12 um | 11.664 um | cac6504, `make pnr-cluster` |
-| SLVT share | at most 32% | engine 22.74%, top 11.33% (placed) | f8add66 and cac6504, `make measure-vt VT_STAGE=placed` |
-| engine size (planned 28,000 instances) | corrected at first synthesis | 62,719 cells synthesized, 86,559 placed with taps | f8add66, `make synth-engine`, `make pnr-engine` |
-| top size (planned 16,000 instances) | corrected at first synthesis | 41,381 cells synthesized | cac6504, `make synth-cluster` |
-| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066 | f8add66 and cac6504, `make pnr-check` |
-| equivalence, engine placed netlist against the RTL | proved | proved in 14 s | f8add66, `make equiv` |
-| mutants, engine | 26 of 30, and 14 of 20 in control | 26 of 30, 12 of 20 | 0a62961, `signoff run --only mutants` |
-| static IR drop | 0.8% engine, 1.7% top | not run | |
-| layer RC correlation | mean within 3%, 95% within 8% | not run | |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | placement captured, sign-off half not run | |
+| engine setup slack at sign-off, SS, every mode | 0 ps | +49.4 ps | 8acb990, run 07 (`signoff run signoff/dcmp_engine.toml --record`) |
+| engine hold slack at sign-off, SS, TT and FF | 0 ps | +4.1 ps (FF) | 8acb990, run 07 |
+| top setup slack at sign-off, SS | 0 ps | TOPSETUP | 53ba73f, run 08 (`signoff run signoff/dcmp_cluster.toml`) |
+| top hold slack at sign-off | 0 ps | TOPHOLD | 53ba73f, run 08 |
+| flat timing across both levels | setup and hold met | FLAT | 53ba73f and 8acb990, run 08 (`make measure-flat`) |
+| copy latency | at most 13 cycles | 10 cycles | 8acb990, run 07 (engine bench `test=copy_latency`) |
+| sustained egress per parse offset | at least 3.5 B/cycle | TOPRATE B/cycle (PARSE_WIDTH 8) | 53ba73f, run 08 (cluster bench `test=workload`) |
+| engine utilization | 52% | 52.91% at sign-off | 8acb990, run 07 |
+| channels between engines | at most 12 um | 11.664 um | 53ba73f, `make route-cluster` |
+| SLVT share | at most 32% | engine 18.70%, top 19.91% (routed) | 8acb990 and 53ba73f, `make measure-vt` |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.21%, top TOPIR | 8acb990 run 07, 53ba73f run 08 |
+| port-register skew | 5% of the period or 30 ps | engine 12.3 ps | 8acb990, run 07 |
+| DRC and LVS | clean | engine clean; top TOPDRC | 8acb990 run 07, 53ba73f run 08 |
+| engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,828 placed with taps and repair | 8acb990, run 07 |
+| top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
+| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; every chain shifts | 00aacdf, `make scan-shift` |
+| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 21 of 30 and 15 of 20 | 8acb990 run 07, MUTANT runs on the same RTL |
+| equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
+| layer RC correlation | mean within 3%, 95% within 8% | engine: mean 6.35%, 74.5% within 8%; top not run | 8acb990, `make measure-rc-dcmp_engine` |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine: 98.9%, 98.0% and 99.8% after placement, tree and global route; top not run | 8acb990, `make measure-margins-dcmp_engine` |
 
 Run records and the table of runs are in `runs/`.
 
