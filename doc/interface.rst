@@ -286,11 +286,13 @@ CTRL write                                    in the core logic and at every eng
                                               cycles after ``bvalid`` rises
 beat accepted at the ingress or the egress    counted no later than 4 ``core_clk`` cycles
                                               after its handshake
-parse error                                   recorded before the next packet's first beat is
-                                              accepted, and no later than 64 ``core_clk``
-                                              cycles after the beat holding the offending
-                                              byte (or the last beat of a truncated packet)
-engine takes or finishes a chunk              ``ENGINE_BUSY`` follows ``sts_busy`` 2 to 4
+parse error                                   recorded no later than 2 ``core_clk`` cycles
+                                              after the parser reaches the offending byte.
+                                              The parser reads the stream in order and waits
+                                              for a free engine before each data chunk, so
+                                              the delay after the beat's handshake has no
+                                              bound while the engines are busy
+engine takes or finishes a chunk              ``ENGINE_BUSY`` follows ``sts_busy`` 1 to 4
                                               ``core_clk`` cycles later
 read                                          returns the value that the register held in one
                                               ``core_clk`` cycle between the address handshake
