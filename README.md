@@ -32,17 +32,17 @@ so those figures are estimates.
 |---|---|---|---|
 | engine setup slack at sign-off, SS, every mode | 0 ps | +49.4 ps | 8acb990, run 07 (`signoff run signoff/dcmp_engine.toml --record`) |
 | engine hold slack at sign-off, SS, TT and FF | 0 ps | +4.1 ps (FF) | 8acb990, run 07 |
-| top setup slack at sign-off, SS | 0 ps | TOPSETUP | 53ba73f, run 08 (`signoff run signoff/dcmp_cluster.toml`) |
-| top hold slack at sign-off | 0 ps | TOPHOLD | 53ba73f, run 08 |
-| flat timing across both levels | setup and hold met | FLAT | 53ba73f and 8acb990, run 08 (`make measure-flat`) |
+| top setup slack at sign-off, SS | 0 ps | -26.5 ps on 18 `m_axis_tready` endpoints | 53ba73f, run 09 (`signoff run signoff/dcmp_cluster.toml`) |
+| top hold slack at sign-off, SS, TT and FF | 0 ps | met | 53ba73f, run 09 |
+| flat timing across both levels | setup and hold met | not run | |
 | copy latency | at most 13 cycles | 10 cycles | 8acb990, run 07 (engine bench `test=copy_latency`) |
-| sustained egress per parse offset | at least 3.5 B/cycle | TOPRATE B/cycle (PARSE_WIDTH 8) | 53ba73f, run 08 (cluster bench `test=workload`) |
+| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
 | engine utilization | 52% | 52.91% at sign-off | 8acb990, run 07 |
 | channels between engines | at most 12 um | 11.664 um | 53ba73f, `make route-cluster` |
 | SLVT share | at most 32% | engine 18.70%, top 19.91% (routed) | 8acb990 and 53ba73f, `make measure-vt` |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.21%, top TOPIR | 8acb990 run 07, 53ba73f run 08 |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.21%; top not yet judged | 8acb990, run 07 |
 | port-register skew | 5% of the period or 30 ps | engine 12.3 ps | 8acb990, run 07 |
-| DRC and LVS | clean | engine clean; top TOPDRC | 8acb990 run 07, 53ba73f run 08 |
+| DRC and LVS | clean | engine clean; top not yet judged | 8acb990, run 07 |
 | engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,828 placed with taps and repair | 8acb990, run 07 |
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; every chain shifts | 00aacdf, `make scan-shift` |
