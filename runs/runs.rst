@@ -6,7 +6,7 @@ Rhinoceros-DCMP Run Log
 ======
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
-are listed in the following table. Runs 01 to 08 each have a record of their
+are listed in the following table. Runs 01 to 09 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
@@ -33,6 +33,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
 07 engine sign-off, recorded       8acb990          routed, whole sign-off run +49.4 ps  0 ps      +4.1 ps  0        0       90,828 cells, 52.91%
 07a engine routing check again     8acb990          routing check passes       not run   not run   not run  0        0       90,828 cells
 08 RC correlation and margins      8acb990, 53ba73f measurement scripts        not run   not run   not run  not run  not run engine RC 6.35%, top 3.27%
+09 top sign-off, stopped           53ba73f          routed, sign-off stopped   -26.5 ps  -258.9 ps met      0        not run die 1,118.880 x 671.220 um
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -73,4 +74,5 @@ Run 05, First Engine Sign-off    the engine's first whole sign-off run, its miss
 Run 06, First Top Sign-off       the top's first sign-off run, stopped for memory, and its misses
 Run 07, Recorded Engine Sign-off the engine after its fixes, recorded, with the routing check again
 Run 08, Correlation and Margins  RC correlation and stage margins of both levels
+Run 09, Top Sign-off at 53ba73f  the top with its new grid and port buffers, its setup miss
 ================================ ==============================================================

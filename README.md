@@ -17,10 +17,12 @@ engines across the spine that holds the top logic, ingress pins on the west edge
 egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
 Drawn by `flow/lib/picture.tcl`.*
 
-**The design is not signed off.** Both levels are routed to GDS at 937.5 ps and have
-had whole sign-off runs. The engine passes every check but the mutant bar in control
-logic. The top misses setup on the `m_axis_tready` paths and its static drop, and both
-levels miss the RC correlation target. Every open item stands in `signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS at 937.5 ps. The
+engine's whole sign-off run passes every check but the mutant bar in control logic.
+The top's whole runs were stopped by the kernel for memory before their drop, DRC and
+LVS checks ended; the checks that ended pass except setup on the `m_axis_tready`
+paths. Both levels miss the RC correlation target. Every open item stands in
+`signoff/pending`, and flat timing across the levels has not run yet.
 
 ## Targets and results
 
