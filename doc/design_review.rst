@@ -73,12 +73,14 @@ R6   An empty chunk produced no beat, so its  serious  A chunk with no output se
      the bytes produced waited forever. Eight          after draining its input.                  followed by a good chunk). Cluster bench
      such chunks stopped the cluster.                                                             ``test=streams`` with the cases ``tag_kinds``
                                                                                                   and ``empty_and_small``.
-R7   The engine's port registers are clocked  serious  The top's tree treats each engine clock    Flat timing across both levels, setup and hold
-     later than the column registers by the            pin as a sink with the engine's insertion  at the slow and fast corners in both modes,
-     engine's own tree. With an 85 ps offset,          delay at each corner. Engine inputs have a with the top's hold buffer count. Not run,
-     hold at the fast corner misses by about           minimum input delay of 0 ps that the       because it needs the clock tree and routing of
-     54 ps a bit, about 19,000 delay cells,            engine meets alone.                        both levels.
-     while each level passes alone.
+R7   The engine's port registers are clocked  serious  The top's tree treats each engine clock    Flat timing across both levels (make measure-
+     later than the column registers by the            pin as a sink with the engine's insertion  flat), setup and hold at the slow and fast
+     engine's own tree. With an 85 ps offset,          delay at each corner. Engine inputs have a corners in both modes, with the top's hold
+     hold at the fast corner misses by about           minimum input delay of 0 ps that the       buffer count. Not run, because the top's whole
+     54 ps a bit, about 19,000 delay cells,            engine meets alone.                        sign-off run had not ended. The top's tree
+     while each level passes alone.                                                               balances each engine clock pin by the engine
+                                                                                                  view's insertion delay, and the top's hold
+                                                                                                  meets at every corner (run 09).
 R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold at the fast corner after the clock
      engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and tree (+5.2 ps, flow estimate) and at sign-off
      against about 31 ps of clock to output,           hold repair is counted in the outline      after routing (+4.1 ps, run 07 of the run
@@ -145,16 +147,13 @@ F1   The staged region starts on a whole beat minor    None. The interface speci
 
 The following findings are not yet fully covered.
 
-* R7 has no run. Flat timing across both levels needs the clock tree and
-  routing of the engine and the top, and neither is in the run log yet.
-* R8 has no recorded run. The engine's hold report at the fast corner after
-  the clock tree and routing is still to be entered in the run log.
-* R9 has only the placement estimate of the top. Sign-off timing of the
-  egress paths has not been run.
+* R7 has no run. Both levels are routed, and the flat-timing script reads
+  each level's sign-off netlist and parasitics, but the top's whole sign-off
+  run had not ended, so flat timing was not run.
+* R9 is not met. The top's sign-off timing (run 09 of the run log) misses
+  setup by 26.5 ps from ``m_axis_tready`` to the queue's pointer and
+  occupancy flops, inside the 274 ps window.
 * R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full
   chunk of the reference encoder's worst pair. Such a chunk can overrun and
   must be resubmitted with staging off. No run sends that chunk.
-* R4 and R10 print the rate of record copies and the ingress rate while
-  staging, but no bar is checked on either.
-* R5 names the four-state simulation of each level, whose result is not yet
-  in the run log.
+* R10 prints the ingress rate while staging, but no bar is checked on it.
