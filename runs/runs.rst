@@ -6,7 +6,7 @@ Rhinoceros-DCMP Run Log
 ======
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
-are listed in the following table. Runs 01 to 09 each have a record of their
+are listed in the following table. Runs 01 to 10 each have a record of their
 own, listed in section 2. A figure that no run has produced yet reads "not run".
 
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
@@ -75,4 +75,5 @@ Run 06, First Top Sign-off       the top's first sign-off run, stopped for memor
 Run 07, Recorded Engine Sign-off the engine after its fixes, recorded, with the routing check again
 Run 08, Correlation and Margins  RC correlation and stage margins of both levels
 Run 09, Top Sign-off at 53ba73f  the top with its new grid and port buffers, its setup miss
+Run 10, Mutant Check             mutant figures of both levels and the survivors' groups
 ================================ ==============================================================
