@@ -47,12 +47,12 @@ so those figures are estimates.
 | DRC and LVS | clean | engine clean; top not yet judged | 8acb990, run 07 |
 | engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,828 placed with taps and repair | 8acb990, run 07 |
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
-| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; every chain shifts | 00aacdf, `make scan-shift` |
+| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 21 of 30 and 15 of 20 | 8acb990 run 07, MUTANT runs on the same RTL |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 21 of 30 and 15 of 20 | 8acb990, run 10 |
 | equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
-| layer RC correlation | mean within 3%, 95% within 8% | engine: mean 6.35%, 74.5% within 8%; top not run | 8acb990, `make measure-rc-dcmp_engine` |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine: 98.9%, 98.0% and 99.8% after placement, tree and global route; top not run | 8acb990, `make measure-margins-dcmp_engine` |
+| layer RC correlation | mean within 3%, 95% within 8% | engine mean 6.35%, 74.5% within 8%; top 3.27%, 92.0% | 8acb990 and 53ba73f, run 08 (`make measure-rc-LEVEL`) |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 98.9%, 98.0% and 99.8% after placement, tree and global route; top 82.6%, 100.0% and 49.8% | 8acb990 and 53ba73f, run 08 (`make measure-margins-LEVEL`) |
 
 Run records and the table of runs are in `runs/`.
 
