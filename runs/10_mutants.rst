@@ -50,8 +50,19 @@ check at the ports, and none was removed.
 * Not reached in a short test: a chunk of 16 MiB, or a payload above 256 KiB
   on one particular engine of the top.
 
-4 Not checked
+4 Sign-off command 1.6d
+=======================
+
+At dea1d7f, the sign-off command 1.6d set mutant 100 of the engine's
+control draw aside by its rule (a change to a RAM's idle pins, unused reads,
+order of words or scan mode) and drew another, which the benches catch. The
+engine's control draw then read 14 of 20, at its bar, and the all-modules
+draw 28 of 30 (``make lock-dcmp_engine``). The top read 21 of 30 and 15 of
+20 in the same version (``make lock-dcmp_cluster``). The survivors named in
+section 3 are unchanged.
+
+5 Not checked
 =============
 
-No argument above is a proof. The engine's control draw and the top's
-all-modules draw stay below their bars and stand on the pending list.
+No argument above is a proof. The top's all-modules draw stays below its
+bar and stands on the pending list.

@@ -18,7 +18,8 @@ egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
 Drawn by `flow/lib/picture.tcl`.*
 
 **The design is not signed off.** Both levels are routed to GDS at 937.5 ps. The
-engine's whole sign-off run passes every check but the mutant bar in control logic.
+engine's whole sign-off run (run 07) passed every check but the mutant bar in control
+logic, which the sign-off command 1.6d now meets (run 10).
 The top's whole runs were stopped by the kernel for memory before their drop, DRC and
 LVS checks ended; the checks that ended pass except setup on the `m_axis_tready`
 paths. Both levels miss the RC correlation target. Every open item stands in
@@ -49,7 +50,7 @@ so those figures are estimates.
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 21 of 30 and 15 of 20 | 8acb990, run 10 |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 14 of 20 (sign-off command 1.6d); top 21 of 30 and 15 of 20 | dea1d7f, run 10 (`make lock-LEVEL`) |
 | equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
 | layer RC correlation | mean within 3%, 95% within 8% | engine mean 6.35%, 74.5% within 8%; top 3.27%, 92.0% | 8acb990 and 53ba73f, run 08 (`make measure-rc-LEVEL`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 98.9%, 98.0% and 99.8% after placement, tree and global route; top 82.6%, 100.0% and 49.8% | 8acb990 and 53ba73f, run 08 (`make measure-margins-LEVEL`) |
