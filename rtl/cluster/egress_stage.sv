@@ -44,13 +44,11 @@ module egress_stage (
   logic               has_beat;
   logic               has_space;
   logic               push;
-  logic               pop;
   logic [598:0]       head_beat;
   logic [598:0]       stored_beat [2];
   logic [6:0]         west_count;
 
   assign push = west_valid && has_space;
-  assign pop  = m_axis_tready && has_beat;
 
   // ---------------------------------------------------------------------------
   // Queue
@@ -65,30 +63,66 @@ module egress_stage (
   end
 
   // The ready input reaches only the read pointer and the two occupancy
-  // flags, so that it fits the late arrival of the port.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      has_beat      <= 1'b0;
-      has_space     <= 1'b1;
-      write_pointer <= 1'b0;
-      read_pointer  <= '0;
+  // flags, and there only as the select between two next states that are
+  // worked out from registers. The port's late arrival then meets one
+  // multiplexer ahead of each flop. The next states are kept as nets, so
+  // that synthesis does not fold the select back into their logic.
+  (* keep *) logic [COPIES-1:0]  pointer_ready;
+  (* keep *) logic [COPIES-1:0]  pointer_idle;
+  (* keep *) logic               beat_ready;
+  (* keep *) logic               beat_idle;
+  (* keep *) logic               space_ready;
+  (* keep *) logic               space_idle;
+
+  always_comb begin
+    pointer_idle  = read_pointer;
+    pointer_ready = has_beat ? ~read_pointer : read_pointer;
+    beat_idle     = has_beat;
+    space_idle    = has_space;
+    beat_ready    = has_beat;
+    space_ready   = has_space;
+
+    if (!port_open) begin
+      beat_idle   = 1'b0;
+      space_idle  = 1'b0;
+      beat_ready  = 1'b0;
+      space_ready = 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= !write_pointer;
+        beat_idle  = 1'b1;
+        space_idle = !has_beat;
       end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
+
+      if (push && !has_beat) begin
+        beat_ready  = 1'b1;
+        space_ready = 1'b1;
+      end else if (!push && has_beat) begin
+        beat_ready  = !has_space;
+        space_ready = 1'b1;
       end
-      if (!port_open) begin
-        has_beat  <= 1'b0;
-        has_space <= 1'b0;
-      end else if (push && !pop) begin
-        has_beat  <= 1'b1;
-        has_space <= !has_beat;
-      end else if (pop && !push) begin
-        has_beat  <= !has_space;
-        has_space <= 1'b1;
-      end
+    end
+
+    if (!rst_n) begin
+      pointer_idle  = '0;
+      pointer_ready = '0;
+      beat_idle     = 1'b0;
+      beat_ready    = 1'b0;
+      space_idle    = 1'b1;
+      space_ready   = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pointer <= m_axis_tready ? pointer_ready : pointer_idle;
+    has_beat     <= m_axis_tready ? beat_ready : beat_idle;
+    has_space    <= m_axis_tready ? space_ready : space_idle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+    end else if (push) begin
+      write_pointer <= !write_pointer;
     end
   end
 
