@@ -27,8 +27,77 @@ proc read_list {path} {
 # ----------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------
+# The drop analysis of the level above feeds a block's current into the
+# middle of each supply pin shape. A pin that runs across the block would
+# then take the whole block's current at one point, so each is written as
+# pieces, one for each strap of its net on the routing layer below, cut
+# halfway between those straps. The metal and the vias above it stay as
+# they are.
+proc supply_pin_pieces {net box} {
+  set layer [$box getTechLayer]
+  set below [[$layer getLowerLayer] getLowerLayer]
+  set along_x [expr {[$box getDX] > [$box getDY]}]
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $below} continue
+      if {$along_x} {
+        if {[$wire yMin] > [$box yMin] || [$wire yMax] < [$box yMax]} continue
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {$centre > [$box xMin] && $centre < [$box xMax]} { lappend centres $centre }
+      } else {
+        if {[$wire xMin] > [$box xMin] || [$wire xMax] < [$box xMax]} continue
+        set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {$centre > [$box yMin] && $centre < [$box yMax]} { lappend centres $centre }
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  if {$along_x} {
+    set bounds [list [$box xMin]]
+  } else {
+    set bounds [list [$box yMin]]
+  }
+  for {set index 1} {$index < [llength $centres]} {incr index} {
+    lappend bounds [expr {([lindex $centres $index-1] + [lindex $centres $index]) / 2}]
+  }
+  lappend bounds [expr {$along_x ? [$box xMax] : [$box yMax]}]
+  set pieces {}
+  for {set index 1} {$index < [llength $bounds]} {incr index} {
+    if {$along_x} {
+      lappend pieces [list [lindex $bounds $index-1] [$box yMin] [lindex $bounds $index] [$box yMax]]
+    } else {
+      lappend pieces [list [$box xMin] [lindex $bounds $index-1] [$box xMax] [lindex $bounds $index]]
+    }
+  }
+  return $pieces
+}
+
 if {$view eq "lef"} {
   read_db $stage_dir/final.odb
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set count 0
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set shapes [lmap box [$bpin getBoxes] {
+          list [$box getTechLayer] [supply_pin_pieces $net $box]
+        }]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+          lassign $shape layer pieces
+          foreach piece $pieces {
+            odb::dbBox_create $bpin $layer {*}$piece
+            incr count
+          }
+        }
+        $bpin setPlacementStatus FIRM
+      }
+    }
+    puts "[$net getName]: $count supply pin pieces"
+  }
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   exit
 }
