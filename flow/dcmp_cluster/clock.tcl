@@ -5,7 +5,7 @@
 # Tree. Each engine's core_clk pin is a sink whose insertion delay at each
 # corner comes from that corner's timing view of the engine, so the tree
 # clocks it that much ahead of the top's registers.
-set clock_wire_layer     M5
+set clock_wire_layer     M7
 set clock_max_skew       30.0
 
 # No macro of the top is clocked ahead of its registers

@@ -59,7 +59,10 @@ set supply_pin_layer    M9
 # Placement
 # ----------------------------------------------------------------------
 set signal_layers       M2-M7
-set clock_layers        M4-M7
+
+# The tree runs on the two top signal layers, whose lower resistance
+# shortens the trunk from the clock pin to the engines.
+set clock_layers        M6-M7
 set place_density       0.60
 set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R

@@ -199,9 +199,11 @@ proc usable {cell patterns} {
 # ======================================================================
 
 # Buffers and inverters of middle drive strength: the middle third of the
-# kit's drive strengths of each kind. LVT gives less insertion delay than
-# RVT and does not count against the SLVT share.
-set clock_suffix L
+# kit's drive strengths of each kind. SLVT is taken because the OCV derate
+# on the top's insertion delay closes the window of the egress ready input.
+# SLVT buffers cut the engine's insertion by about 60 ps and the top's by
+# about 190 ps against LVT, and they are few enough for the SLVT share.
+set clock_suffix SL
 set cts_cells {}
 foreach kind {BUF INV} {
     set drives {}
