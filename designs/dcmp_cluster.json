@@ -86,7 +86,8 @@
       "+test=registers",
       "+test=staging_switch",
       "+test=reset",
-      "+test=engines"
+      "+test=engines",
+      "+test=single_engine"
     ]
   },
   "spec": "doc/interface.rst",

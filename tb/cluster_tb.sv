@@ -1640,6 +1640,84 @@ module cluster_tb;
     check_registers("engines");
   endtask
 
+  // Literal tag at payload offset `lane` modulo PARSE_WIDTH, with `extra`
+  // length bytes and one high length bit set, so the literal runs past the
+  // payload end
+  function automatic snappy_chunk length_probe(int lane, int extra, int length_bit);
+    snappy_chunk chunk;
+    byte_queue_t tag;
+    longint length_minus_one;
+    int pad;
+    chunk = new(TYPE_COMPRESSED);
+
+    // The preamble byte and the short literal's tag come first
+    pad = ((lane - 2) % PARSE_WIDTH + PARSE_WIDTH) % PARSE_WIDTH;
+    chunk.literal((pad == 0) ? PARSE_WIDTH : pad);
+    length_minus_one = 64'h9 | (64'h1 << length_bit);
+    chunk.mark_error(STATUS_FORMAT);
+    tag.push_back(byte'((59 + extra) << 2));
+    for (int index = 0; index < extra; index++) tag.push_back(byte'(length_minus_one >> (8 * index)));
+    chunk.raw(tag);
+    for (int filler = 0; filler < 12; filler++) chunk.raw('{8'h10});
+    chunk.finish(chunk.produced.size() + 100);
+    return chunk;
+  endfunction
+
+  // Each engine in turn is the only one enabled, so every case below
+  // reaches every engine
+  task automatic test_single_engine();
+    framing_packet packet;
+    snappy_chunk chunk;
+    set_staging(1'b0);
+    for (int engine = 0; engine < 8; engine++) begin
+      ctrl_value = {16'h0, 8'(1 << engine), 8'h01};
+      write_register(CTRL_ADDRESS, ctrl_value);
+      repeat (CTRL_LAG) @(negedge core_clk);
+      engine_mask = 8'(1 << engine);
+
+      // Chunk history after a chunk that wrote the same addresses
+      packet = new();
+      for (int length = 1; length < PARSE_WIDTH; length++) begin
+        chunk = new(TYPE_COMPRESSED);
+        chunk.literal(PARSE_WIDTH + 1 - length);
+        chunk.finish();
+        chunk.staging = 1'b0;
+        packet.data_chunk(chunk);
+        chunk = new(TYPE_COMPRESSED);
+        chunk.literal(length);
+        chunk.copy(length, 2 * PARSE_WIDTH);
+        chunk.finish();
+        chunk.staging = 1'b0;
+        packet.data_chunk(chunk);
+      end
+      send_packet(packet);
+
+      // Long literal lengths at every window offset. The 4-byte field has
+      // each bit of its top byte set in turn, the 3-byte field one bit of
+      // its top byte, a different one per offset and engine.
+      packet = new();
+      for (int lane = 0; lane < PARSE_WIDTH; lane++) begin
+        for (int length_bit = 23; length_bit < 32; length_bit++) begin
+          int probe_bit;
+          probe_bit = (length_bit == 23) ? 16 + (lane + engine) % 8 : length_bit;
+          chunk = length_probe(lane, (length_bit == 23) ? 3 : 4, probe_bit);
+          if (chunk.preamble_length != 1 || chunk.element_input_end[0] % PARSE_WIDTH != lane) begin
+            fail($sformatf("single engine: length probe for lane %0d misaligned", lane));
+          end
+          chunk.staging = 1'b0;
+          packet.data_chunk(chunk);
+        end
+      end
+      send_packet(packet);
+      wait_done($sformatf("engine %0d alone", engine));
+    end
+    ctrl_value = CTRL_RESET;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    repeat (CTRL_LAG) @(negedge core_clk);
+    engine_mask = 8'hFF;
+    check_registers("single engine");
+  endtask
+
   // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
@@ -1696,6 +1774,7 @@ module cluster_tb;
       "staging_switch": test_staging_switch();
       "reset":          test_reset();
       "engines":        test_engines();
+      "single_engine":  test_single_engine();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
