@@ -251,6 +251,15 @@ engine's insertion delay at that corner, taken from the engine's timing views,
 so that the engine's port registers are clocked within the port-register skew
 bar of the column registers.
 
+Both trees are built from SLVT buffers and inverters of middle drive
+strength, and the top's tree is routed on M6 and M7. The top's registers are
+therefore clocked about 640 ps after the clock pin at the slow corner. The
+budget of ``m_axis_tready`` counts from the mean register clock arrival, and
+the 5% OCV derates on that arrival take about 10% of it from the window of
+that input, so every picosecond of insertion delay matters there. With LVT
+clock cells and the tree on M4 to M7 the registers sat at about 815 ps, and
+the egress queue's pointer flops missed setup by 16 ps.
+
 6 Budgets
 =========
 
