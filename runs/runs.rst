@@ -7,7 +7,8 @@ Rhinoceros-DCMP Run Log
 
 The runs of the engine ``dcmp_engine`` and the top ``dcmp_cluster`` so far
 are listed in the following table. Runs 01 to 10 each have a record of their
-own, listed in section 2. A figure that no run has produced yet reads "not run".
+own, listed in section 2. A figure that no run has produced yet reads "not run". The run 11 rows are
+the flow's own final timing of the top, not sign-off figures.
 
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 run                                commit           stage reached              WNS       TNS       hold     overflow DRC     area or cells
@@ -34,6 +35,9 @@ engine mutants                     not recorded     mutants, control draw 12   n
 07a engine routing check again     8acb990          routing check passes       not run   not run   not run  0        0       90,828 cells
 08 RC correlation and margins      8acb990, 53ba73f measurement scripts        not run   not run   not run  not run  not run engine RC 6.35%, top 3.27%
 09 top sign-off, stopped           53ba73f          routed, sign-off stopped   -26.5 ps  -258.9 ps met      0        not run die 1,118.880 x 671.220 um
+11 clock insertion, LVT M4-M7      4386f66          routed, flow final report  -16.4 ps  not run   +4.9 ps  not read not run top latency 868 ps late, SS
+11 clock insertion, SLVT M6-M7     ef80e6b          routed, flow final report  +2.1 ps   not run   +8.1 ps  not read not run top latency 680 ps late, SS
+12 engine sign-off                 ef80e6b          routed, whole sign-off run +60.0 ps  0 ps      +5.4 ps  not read 0       90,215 cells, 52.77%
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -76,4 +80,6 @@ Run 07, Recorded Engine Sign-off the engine after its fixes, recorded, with the 
 Run 08, Correlation and Margins  RC correlation and stage margins of both levels
 Run 09, Top Sign-off at 53ba73f  the top with its new grid and port buffers, its setup miss
 Run 10, Mutant Check             mutant figures of both levels and the survivors' groups
+Run 11, Clock Insertion          the top's setup miss on the ready input, and the SLVT clock trees
+Run 12, Engine Sign-off ef80e6b  the engine's whole run on the SLVT tree, and its mutant miss
 ================================ ==============================================================

@@ -12,17 +12,18 @@ SRAMs (128 macros in all).
 
 ![Cluster after routing](doc/images/cluster_routed.png)
 
-*The cluster after detailed routing (commit 52c0fcc): two mirrored rows of four
+*The cluster after detailed routing (commit ef80e6b): two mirrored rows of four
 engines across the spine that holds the top logic, ingress pins on the west edge,
 egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
 Drawn by `flow/lib/picture.tcl`.*
 
 **The design is not signed off.** Both levels are routed to GDS at 937.5 ps. The
-engine's whole sign-off run (run 07) passed every check but the mutant bar in control
-logic, which the sign-off command 1.6d now meets (run 10).
-The top's whole runs were stopped by the kernel for memory before their drop, DRC and
-LVS checks ended; the checks that ended pass except setup on the `m_axis_tready`
-paths. Both levels miss the RC correlation target. Every open item stands in
+engine's whole sign-off run at ef80e6b (run 12) passes every check but the control
+mutant bar, 13 of 20 against 14. The top's clock trees were rebuilt from SLVT cells
+(run 11), which brings the top's own flow timing to +2.1 ps setup and +8.1 ps hold;
+the top's whole sign-off run of that commit had not ended when this table was
+written. Both levels miss the RC correlation target. RTL freeze is declared in the
+specification (section 6.2.1), with the frozen outlines. Every open item stands in
 `signoff/pending`, and flat timing across the levels has not run yet.
 
 ## Targets and results
@@ -33,24 +34,24 @@ so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine setup slack at sign-off, SS, every mode | 0 ps | +49.4 ps | 8acb990, run 07 (`signoff run signoff/dcmp_engine.toml --record`) |
-| engine hold slack at sign-off, SS, TT and FF | 0 ps | +4.1 ps (FF) | 8acb990, run 07 |
-| top setup slack at sign-off, SS | 0 ps | -26.5 ps on 18 `m_axis_tready` endpoints | 53ba73f, run 09 (`signoff run signoff/dcmp_cluster.toml`) |
+| engine setup slack at sign-off, SS, every mode | 0 ps | +60.0 ps | ef80e6b, run 12 (`signoff run signoff/dcmp_engine.toml`) |
+| engine hold slack at sign-off, SS, TT and FF | 0 ps | +5.4 ps (FF) | ef80e6b, run 12 |
+| top setup slack at sign-off, SS | 0 ps | -26.5 ps on 18 `m_axis_tready` endpoints at 53ba73f; the flow's own +2.1 ps at ef80e6b, sign-off not ended | 53ba73f, run 09; ef80e6b, run 11 |
 | top hold slack at sign-off, SS, TT and FF | 0 ps | met | 53ba73f, run 09 |
 | flat timing across both levels | setup and hold met | not run | |
-| copy latency | at most 13 cycles | 10 cycles | 8acb990, run 07 (engine bench `test=copy_latency`) |
+| copy latency | at most 13 cycles | 10 cycles | ef80e6b, run 12 (engine bench `test=copy_latency`) |
 | sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
-| engine utilization | 52% | 52.91% at sign-off | 8acb990, run 07 |
+| engine utilization | 52% | 52.77% at sign-off | ef80e6b, run 12 |
 | channels between engines | at most 12 um | 11.664 um | 53ba73f, `make route-cluster` |
-| SLVT share | at most 32% | engine 18.70%, top 19.91% (routed) | 8acb990 and 53ba73f, `make measure-vt` |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.21%; top not yet judged | 8acb990, run 07 |
-| port-register skew | 5% of the period or 30 ps | engine 12.3 ps | 8acb990, run 07 |
-| DRC and LVS | clean | engine clean; top not yet judged | 8acb990, run 07 |
-| engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,828 placed with taps and repair | 8acb990, run 07 |
+| SLVT share | at most 32% | engine 21.63%, top 17.99% (routed) | ef80e6b, run 11 (`make measure-vt`) |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.25% (estimate, typical-only SRAM power); top not yet judged | ef80e6b, run 12 |
+| port-register skew | 5% of the period or 30 ps | engine 9.8 ps | ef80e6b, run 12 |
+| DRC and LVS | clean | engine clean; top not yet judged | ef80e6b, run 12 |
+| engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,215 placed with taps and repair | ef80e6b, run 12 |
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 14 of 20 (sign-off command 1.6d); top 21 of 30 and 15 of 20 | dea1d7f, run 10 (`make lock-LEVEL`) |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 22 of 30 and 15 of 20 | ef80e6b, run 12; f6c86d1, `signoff run signoff/dcmp_cluster.toml --only mutants` |
 | equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
 | layer RC correlation | mean within 3%, 95% within 8% | engine mean 6.35%, 74.5% within 8%; top 3.27%, 92.0% | 8acb990 and 53ba73f, run 08 (`make measure-rc-LEVEL`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 98.9%, 98.0% and 99.8% after placement, tree and global route; top 82.6%, 100.0% and 49.8% | 8acb990 and 53ba73f, run 08 (`make measure-margins-LEVEL`) |
