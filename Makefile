@@ -231,6 +231,9 @@ endef
 $(eval $(call signoff_level,dcmp_engine,$(ENGINE_PLACED_STAGE)))
 $(eval $(call signoff_level,dcmp_cluster,$(SYNTH_DIR)/dcmp_cluster/synth.v))
 
+# The top is judged after its scripted change on the routed database
+signoff-dcmp_cluster: eco-cluster
+
 # Every level, then the project's own scripts; a failure of one does not
 # stop the others, and any failure fails the target
 .PHONY: signoff

@@ -10,8 +10,8 @@ related_clocks = [["core_clk", "csr_clk"]]
 
 [files]
 synth = "build/synth/dcmp_cluster/synth.v"
-def   = "build/pnr/dcmp_cluster/final.def"
-gds   = "build/pnr/dcmp_cluster/final.gds"
+def   = "build/pnr/dcmp_cluster_eco/final.def"
+gds   = "build/pnr/dcmp_cluster_eco/final.gds"
 
 # Resets and scan: the core reset a quarter of core_clk, the rest half of
 # their own clock

@@ -2,6 +2,82 @@
 # eco.tcl    Cluster top change on its routed database
 # ----------------------------------------------------------------------
 
-# Setup and hold repair on the extracted wires, a few cells at a time
-repair_timing -setup -setup_margin 0.0 -few_cells
-repair_hold $routed_hold_margin
+# The sign-off extraction reads the egress ready paths up to 6 ps slower
+# than the router's, so endpoints within this margin at the slow corner
+# get faster cells.
+set eco_setup_margin 10.0
+set eco_path_count   200
+
+# Flavours from slowest to fastest, by the kit's name suffix
+set flavour_order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+
+proc faster_master {name} {
+  set order $::flavour_order
+  foreach suffix [lreverse $order] {
+    if {[string match *$suffix $name]} {
+      set position [lsearch $order $suffix]
+      if {$position == [llength $order] - 1} {
+        return ""
+      }
+      set faster [string range $name 0 end-[string length $suffix]][lindex $order [expr {$position + 1}]]
+      set master [[ord::get_db] findMaster $faster]
+      if {$master eq "NULL"} {
+        return ""
+      }
+      return $master
+    }
+  }
+  return ""
+}
+
+proc worst_hold_ps {} {
+  expr {1e12 * [sta::worst_slack_cmd min]}
+}
+
+proc endpoint_setup_ps {pin} {
+  get_property $pin slack_max
+}
+
+# Faster flavour, same footprint
+# Each cell on a failing path takes the next faster flavour. The swap is
+# kept where the endpoint's setup slack rises and the worst hold slack of
+# the design stays at the routed hold margin or above its own start.
+set hold_floor [expr {min($routed_hold_margin, [worst_hold_ps])}]
+set swapped 0
+set paths [find_timing_paths -path_delay max -scene slow -group_path_count $eco_path_count \
+  -endpoint_path_count 1 -slack_max $eco_setup_margin]
+puts "eco: [llength $paths] endpoints under $eco_setup_margin ps at the slow corner"
+
+foreach path $paths {
+  set endpoint [get_property $path endpoint]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+
+  foreach cell $cells {
+    if {[endpoint_setup_ps $endpoint] >= $eco_setup_margin} break
+    set inst [sta::sta_to_db_inst $cell]
+    set master [faster_master [[$inst getMaster] getName]]
+    if {$master eq ""} continue
+    set old_master [$inst getMaster]
+    set before [endpoint_setup_ps $endpoint]
+    $inst swapMaster $master
+    if {[endpoint_setup_ps $endpoint] <= $before || [worst_hold_ps] < $hold_floor} {
+      $inst swapMaster $old_master
+    } else {
+      incr swapped
+      puts "eco: [$inst getName] [$old_master getName] -> [$master getName]"
+    }
+  }
+}
+puts "eco: $swapped cells take a faster flavour"
+puts "eco: worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
+  worst hold [format %.2f [worst_hold_ps]] ps"
+report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_ends.rpt
+report_checks -path_delay max -scene slow -fields {slew cap fanout} > $report_dir/eco_setup.rpt
