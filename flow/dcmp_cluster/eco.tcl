@@ -44,35 +44,35 @@ proc endpoint_setup_ps {pin} {
 # the design stays at the routed hold margin or above its own start.
 set hold_floor [expr {min($routed_hold_margin, [worst_hold_ps])}]
 set swapped 0
-set paths [find_timing_paths -path_delay max -scene slow -group_path_count $eco_path_count \
+set eco_paths [find_timing_paths -path_delay max -scene slow -group_path_count $eco_path_count \
   -endpoint_path_count 1 -slack_max $eco_setup_margin]
-puts "eco: [llength $paths] endpoints under $eco_setup_margin ps at the slow corner"
+puts "eco: [llength $eco_paths] endpoints under $eco_setup_margin ps at the slow corner"
 
-foreach path $paths {
-  set endpoint [get_property $path endpoint]
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set cell [get_cells -of_objects $pin]
-    if {[lsearch -exact $cells $cell] < 0} {
-      lappend cells $cell
+foreach eco_path $eco_paths {
+  set eco_endpoint [get_property $eco_path endpoint]
+  set path_cells {}
+  foreach path_point [get_property $eco_path points] {
+    set path_pin [get_property $path_point pin]
+    if {[get_property $path_pin is_port]} continue
+    set path_cell [get_cells -of_objects $path_pin]
+    if {[lsearch -exact $path_cells $path_cell] < 0} {
+      lappend path_cells $path_cell
     }
   }
 
-  foreach cell $cells {
-    if {[endpoint_setup_ps $endpoint] >= $eco_setup_margin} break
-    set inst [sta::sta_to_db_inst $cell]
-    set master [faster_master [[$inst getMaster] getName]]
-    if {$master eq ""} continue
-    set old_master [$inst getMaster]
-    set before [endpoint_setup_ps $endpoint]
-    $inst swapMaster $master
-    if {[endpoint_setup_ps $endpoint] <= $before || [worst_hold_ps] < $hold_floor} {
-      $inst swapMaster $old_master
+  foreach path_cell $path_cells {
+    if {[endpoint_setup_ps $eco_endpoint] >= $eco_setup_margin} break
+    set swap_inst [sta::sta_to_db_inst $path_cell]
+    set swap_master [faster_master [[$swap_inst getMaster] getName]]
+    if {$swap_master eq ""} continue
+    set swap_old [$swap_inst getMaster]
+    set slack_before [endpoint_setup_ps $eco_endpoint]
+    $swap_inst swapMaster $swap_master
+    if {[endpoint_setup_ps $eco_endpoint] <= $slack_before || [worst_hold_ps] < $hold_floor} {
+      $swap_inst swapMaster $swap_old
     } else {
       incr swapped
-      puts "eco: [$inst getName] [$old_master getName] -> [$master getName]"
+      puts "eco: [$swap_inst getName] [$swap_old getName] -> [$swap_master getName]"
     }
   }
 }
