@@ -38,6 +38,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
 11 clock insertion, LVT M4-M7      4386f66          routed, flow final report  -16.4 ps  not run   +4.9 ps  not read not run top latency 868 ps late, SS
 11 clock insertion, SLVT M6-M7     ef80e6b          routed, flow final report  +2.1 ps   not run   +8.1 ps  not read not run top latency 680 ps late, SS
 12 engine sign-off                 ef80e6b          routed, whole sign-off run +60.0 ps  0 ps      +5.4 ps  not read 0       90,215 cells, 52.77%
+13 top sign-off, stopped for ECO   ef80e6b          routed, sign-off stopped   -3.9 ps   -3.9 ps   met      not read not run die 1,118.880 x 671.220 um
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -82,4 +83,5 @@ Run 09, Top Sign-off at 53ba73f  the top with its new grid and port buffers, its
 Run 10, Mutant Check             mutant figures of both levels and the survivors' groups
 Run 11, Clock Insertion          the top's setup miss on the ready input, and the SLVT clock trees
 Run 12, Engine Sign-off ef80e6b  the engine's whole run on the SLVT tree, and its mutant miss
+Run 13, Top Sign-off ef80e6b     the top on the SLVT tree, its last setup miss and the ECO
 ================================ ==============================================================

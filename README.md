@@ -20,9 +20,11 @@ Drawn by `flow/lib/picture.tcl`.*
 **The design is not signed off.** Both levels are routed to GDS at 937.5 ps. The
 engine's whole sign-off run at ef80e6b (run 12) passes every check but the control
 mutant bar, 13 of 20 against 14. The top's clock trees were rebuilt from SLVT cells
-(run 11), which brings the top's own flow timing to +2.1 ps setup and +8.1 ps hold;
-the top's whole sign-off run of that commit had not ended when this table was
-written. Both levels miss the RC correlation target. RTL freeze is declared in the
+(run 11), and the top's sign-off run on them (run 13) passed every check that ended
+but setup on one `m_axis_tready` endpoint, by 3.9 ps, which a scripted ECO of faster
+cell flavours on the routed database then closed on the router's extraction. The
+whole sign-off run of the ECO layout had not ended when this table was written.
+Both levels miss the RC correlation target. RTL freeze is declared in the
 specification (section 6.2.1), with the frozen outlines. Every open item stands in
 `signoff/pending`, and flat timing across the levels has not run yet.
 
@@ -36,8 +38,8 @@ so those figures are estimates.
 |---|---|---|---|
 | engine setup slack at sign-off, SS, every mode | 0 ps | +60.0 ps | ef80e6b, run 12 (`signoff run signoff/dcmp_engine.toml`) |
 | engine hold slack at sign-off, SS, TT and FF | 0 ps | +5.4 ps (FF) | ef80e6b, run 12 |
-| top setup slack at sign-off, SS | 0 ps | -26.5 ps on 18 `m_axis_tready` endpoints at 53ba73f; the flow's own +2.1 ps at ef80e6b, sign-off not ended | 53ba73f, run 09; ef80e6b, run 11 |
-| top hold slack at sign-off, SS, TT and FF | 0 ps | met | 53ba73f, run 09 |
+| top setup slack at sign-off, SS | 0 ps | -3.9 ps on one `m_axis_tready` endpoint before the ECO; the ECO layout not yet judged | ef80e6b, run 13 (`signoff run signoff/dcmp_cluster.toml`) |
+| top hold slack at sign-off, SS, TT and FF | 0 ps | met | ef80e6b, run 13 |
 | flat timing across both levels | setup and hold met | not run | |
 | copy latency | at most 13 cycles | 10 cycles | ef80e6b, run 12 (engine bench `test=copy_latency`) |
 | sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
@@ -48,7 +50,7 @@ so those figures are estimates.
 | port-register skew | 5% of the period or 30 ps | engine 9.8 ps | ef80e6b, run 12 |
 | DRC and LVS | clean | engine clean; top not yet judged | ef80e6b, run 12 |
 | engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,215 placed with taps and repair | ef80e6b, run 12 |
-| top size (planned 16,000 instances) | corrected at first synthesis | 41,254 cells synthesized | a2a7486, `make synth-cluster` |
+| top size (planned 16,000 instances) | corrected at first synthesis | 41,356 cells synthesized | ef80e6b, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
 | mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 22 of 30 and 15 of 20 | ef80e6b, run 12; f6c86d1, `signoff run signoff/dcmp_cluster.toml --only mutants` |
