@@ -24,7 +24,10 @@ mutant bar, 13 of 20 against 14. The top's clock trees were rebuilt from SLVT ce
 but setup on one `m_axis_tready` endpoint, by 3.9 ps, which a scripted ECO of faster
 cell flavours on the routed database then closed on the router's extraction. The
 whole sign-off run of the ECO layout had not ended when this table was written.
-Both levels miss the RC correlation target. RTL freeze is declared in the
+Both levels miss the RC correlation target. Since the sign-off configuration of the
+top names its ECO folder, the sign-off command's mutant check stops while reading the
+top's RTL (an internal assertion of its reader), so the top's mutant figure is that of
+the last draw that ran, at f6c86d1; the pending row gives the reason. RTL freeze is declared in the
 specification (section 6.2.1), with the frozen outlines. Every open item stands in
 `signoff/pending`, and flat timing across the levels has not run yet.
 
