@@ -67,7 +67,24 @@ The worst setup left on the router's extraction is on ``m_axis_tdata``
 outputs, whose cells are already SLVT; sign-off read them as met before the
 ECO.
 
-4 Not checked
+4 Mutant check
+==============
+
+Once the configuration named the ECO folder (commit 155c17c), the sign-off
+command's mutant check stopped while reading the top's RTL, before any
+mutant ran, in CI and in the whole run alike:
+
+::
+
+    OPEN  mutants      0 of 1 items passed
+            error run: Yosys cannot read the RTL: 1/1: $u_cluster_counters.error$59000
+
+Its reader log ends in its clean-up pass with ``dict<> assert failed``. The
+same RTL and bench with the earlier configuration read and ran the draw (22
+of 30 at f6c86d1). The row stays on the pending list as a fault of the
+command, with the last figure.
+
+5 Not checked
 =============
 
 The whole sign-off run of the ECO layout had not ended when this record was
