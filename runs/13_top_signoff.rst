@@ -67,7 +67,53 @@ The worst setup left on the router's extraction is on ``m_axis_tdata``
 outputs, whose cells are already SLVT; sign-off read them as met before the
 ECO.
 
-4 Mutant check
+4 Result after the ECO
+======================
+
+A whole run of the sign-off command with 4 cores on the ECO layout (commit
+f8dd137, the configuration of 155c17c) was stopped after 87 minutes, in its
+DRC check, which had read 74 of its windows. Its drop, DRC, level, goal and
+record checks have no verdict. The checks that ended are quoted below.
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  power        4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row dcmp_cluster:slack: remove the row
+    PASS  grid         7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  lvs          7 of 7 items passed
+
+Every timing check met, and the slack check failed only on the row that the
+ECO made stale, which was then removed. The slack of each mode and corner,
+read from the run's timing reports, is given in the following table.
+
+====== ============ ============ ============
+mode   corner       setup        hold
+====== ============ ============ ============
+func   SS           +5.1 ps      +19.8 ps
+func   TT           +81.9 ps     +12.8 ps
+func   FF           +121.6 ps    +7.4 ps
+shift  SS           +4,233.8 ps  +19.8 ps
+shift  TT           +4,449.8 ps  +12.8 ps
+shift  FF           +4,547.5 ps  +7.4 ps
+====== ============ ============ ============
+
+The drop analysis had written its report for both nets before the run was
+stopped, though the check had not printed its verdict. It reads 0.54% on VDD
+(3.81 mV) and 0.50% on VSS (3.49 mV) against the top's share of 1.7%, where
+the trial run with whole engine supply pins read 2.84%. The total power of
+the workload in that analysis is 0.935 W, an estimate, since the SRAM power
+rests on their typical-only view.
+
+5 Mutant check
 ==============
 
 Once the configuration named the ECO folder (commit 155c17c), the sign-off
@@ -84,9 +130,9 @@ same RTL and bench with the earlier configuration read and ran the draw (22
 of 30 at f6c86d1). The row stays on the pending list as a fault of the
 command, with the last figure.
 
-5 Not checked
+6 Not checked
 =============
 
-The whole sign-off run of the ECO layout had not ended when this record was
-written. The hand-off views of the top (LEF, Liberty, netlist) are still
+No whole sign-off run of the ECO layout has ended. Its DRC check, the drop
+check's verdict, and the level check have not run to the end. The hand-off views of the top (LEF, Liberty, netlist) are still
 written from the database before the ECO.

@@ -39,6 +39,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
 11 clock insertion, SLVT M6-M7     ef80e6b          routed, flow final report  +2.1 ps   not run   +8.1 ps  not read not run top latency 680 ps late, SS
 12 engine sign-off                 ef80e6b          routed, whole sign-off run +60.0 ps  0 ps      +5.4 ps  not read 0       90,215 cells, 52.77%
 13 top sign-off, stopped for ECO   ef80e6b          routed, sign-off stopped   -3.9 ps   -3.9 ps   met      not read not run die 1,118.880 x 671.220 um
+13 top sign-off after the ECO     f8dd137          ECO, sign-off stopped      +5.1 ps   0 ps      +7.4 ps  not read not run die 1,118.880 x 671.220 um
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate

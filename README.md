@@ -20,16 +20,16 @@ Drawn by `flow/lib/picture.tcl`.*
 **The design is not signed off.** Both levels are routed to GDS at 937.5 ps. The
 engine's whole sign-off run at ef80e6b (run 12) passes every check but the control
 mutant bar, 13 of 20 against 14. The top's clock trees were rebuilt from SLVT cells
-(run 11), and the top's sign-off run on them (run 13) passed every check that ended
-but setup on one `m_axis_tready` endpoint, by 3.9 ps, which a scripted ECO of faster
-cell flavours on the routed database then closed on the router's extraction. The
-whole sign-off run of the ECO layout had not ended when this table was written.
-Both levels miss the RC correlation target. Since the sign-off configuration of the
-top names its ECO folder, the sign-off command's mutant check stops while reading the
-top's RTL (an internal assertion of its reader), so the top's mutant figure is that of
-the last draw that ran, at f6c86d1; the pending row gives the reason. RTL freeze is declared in the
-specification (section 6.2.1), with the frozen outlines. Every open item stands in
-`signoff/pending`, and flat timing across the levels has not run yet.
+(run 11), and a scripted ECO of faster cell flavours on the routed top closed its
+last setup miss. On that layout every timing, clock, constraint, power, grid and LVS
+check of the sign-off command passes (run 13), but the whole run was stopped in its
+DRC check, so the top's DRC, drop verdict and level check have not ended. Since the
+top's configuration names its ECO folder, the sign-off command's mutant check stops
+while reading the top's RTL (an internal assertion of its reader), so the top's mutant
+figure is that of the last draw that ran, at f6c86d1; the pending row gives the
+reason. Both levels miss the RC correlation target, measured before the clock change.
+RTL freeze is declared in the specification (section 6.2.1), with the frozen
+outlines. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,17 +41,17 @@ so those figures are estimates.
 |---|---|---|---|
 | engine setup slack at sign-off, SS, every mode | 0 ps | +60.0 ps | ef80e6b, run 12 (`signoff run signoff/dcmp_engine.toml`) |
 | engine hold slack at sign-off, SS, TT and FF | 0 ps | +5.4 ps (FF) | ef80e6b, run 12 |
-| top setup slack at sign-off, SS | 0 ps | -3.9 ps on one `m_axis_tready` endpoint before the ECO; the ECO layout not yet judged | ef80e6b, run 13 (`signoff run signoff/dcmp_cluster.toml`) |
-| top hold slack at sign-off, SS, TT and FF | 0 ps | met | ef80e6b, run 13 |
+| top setup slack at sign-off, SS | 0 ps | +5.1 ps after the ECO (-3.9 ps on one `m_axis_tready` endpoint before it) | f8dd137, run 13 (`signoff run signoff/dcmp_cluster.toml`, stopped in DRC) |
+| top hold slack at sign-off, SS, TT and FF | 0 ps | +7.4 ps (FF) | f8dd137, run 13 |
 | flat timing across both levels | setup and hold met | not run | |
 | copy latency | at most 13 cycles | 10 cycles | ef80e6b, run 12 (engine bench `test=copy_latency`) |
 | sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
 | engine utilization | 52% | 52.77% at sign-off | ef80e6b, run 12 |
 | channels between engines | at most 12 um | 11.664 um | 53ba73f, `make route-cluster` |
 | SLVT share | at most 32% | engine 21.63%, top 17.99% (routed) | ef80e6b, run 11 (`make measure-vt`) |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.25% (estimate, typical-only SRAM power); top not yet judged | ef80e6b, run 12 |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.25%; top 0.54% VDD, 0.50% VSS from the drop report, the check's verdict not printed (estimates, typical-only SRAM power) | ef80e6b, run 12; f8dd137, run 13 |
 | port-register skew | 5% of the period or 30 ps | engine 9.8 ps | ef80e6b, run 12 |
-| DRC and LVS | clean | engine clean; top not yet judged | ef80e6b, run 12 |
+| DRC and LVS | clean | engine clean; top LVS clean, DRC not ended | ef80e6b, run 12; f8dd137, run 13 |
 | engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,215 placed with taps and repair | ef80e6b, run 12 |
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,356 cells synthesized | ef80e6b, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
