@@ -89,6 +89,17 @@ foreach line [split $annotation \n] {
   } elseif {$listing && [string trim $line] ne ""} {
     set name [string trim $line]
     set driver [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+
+    # An open output, such as an unused full-adder carry, has no net or a
+    # net without loads to annotate, though the cell's own arc to its other
+    # output makes it look loaded.
+    if {[llength $driver] == 1 && [string first / $name] >= 0} {
+      set net [get_nets -quiet -of_objects $driver]
+      if {![llength $net] || ([llength [get_pins -quiet -of_objects $net]] <= 1 &&
+          ![llength [get_ports -quiet -of_objects $net]])} {
+        continue
+      }
+    }
     if {[llength $driver] != 1 || [llength [get_fanout -from $driver -pin_levels 1]] > 1} {
       lappend unannotated $name
     }
