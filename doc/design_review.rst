@@ -76,11 +76,11 @@ R6   An empty chunk produced no beat, so its  serious  A chunk with no output se
 R7   The engine's port registers are clocked  serious  The top's tree treats each engine clock    Flat timing across both levels (make measure-
      later than the column registers by the            pin as a sink with the engine's insertion  flat), setup and hold at the slow and fast
      engine's own tree. With an 85 ps offset,          delay at each corner. Engine inputs have a corners in both modes, with the top's hold
-     hold at the fast corner misses by about           minimum input delay of 0 ps that the       buffer count. Not run, because the top's whole
-     54 ps a bit, about 19,000 delay cells,            engine meets alone.                        sign-off run had not ended. The top's tree
-     while each level passes alone.                                                               balances each engine clock pin by the engine
-                                                                                                  view's insertion delay, and the top's hold
-                                                                                                  meets at every corner (run 09).
+     hold at the fast corner misses by about           minimum input delay of 0 ps that the       buffer count (run 14). Paths across the engine
+     54 ps a bit, about 19,000 delay cells,            engine meets alone.                        ports meet at every corner, engine hold reads
+     while each level passes alone.                                                               +5.5 ps flat against +5.4 ps alone, and the
+                                                                                                  boundary registers are within 30 ps. Only the
+                                                                                                  top's port paths miss flat (up to 11.5 ps).
 R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold at the fast corner after the clock
      engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and tree (+5.2 ps, flow estimate) and at sign-off
      against about 31 ps of clock to output,           hold repair is counted in the outline      after routing (+4.1 ps, run 07 of the run
@@ -147,12 +147,12 @@ F1   The staged region starts on a whole beat minor    None. The interface speci
 
 The following findings are not yet fully covered.
 
-* R7 has no run. Both levels are routed, and the flat-timing script reads
-  each level's sign-off netlist and parasitics, but the top's whole sign-off
-  run had not ended, so flat timing was not run.
-* R9 is not met. The top's sign-off timing (run 09 of the run log) misses
-  setup by 26.5 ps from ``m_axis_tready`` to the queue's pointer and
-  occupancy flops, inside the 274 ps window.
+* R7 is met across the engine ports in flat timing (run 14 of the run log),
+  but the top's own port paths miss there by up to 11.5 ps, because the
+  flat session's mean clock arrival, from which the port budgets count,
+  includes the engines' registers.
+* R9 is met at sign-off after the SLVT clock trees and the ECO (setup +5.1
+  ps, run 13), but no whole sign-off run of that layout has ended.
 * R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full
   chunk of the reference encoder's worst pair. Such a chunk can overrun and
   must be resubmitted with staging off. No run sends that chunk.

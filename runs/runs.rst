@@ -40,6 +40,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
 12 engine sign-off                 ef80e6b          routed, whole sign-off run +60.0 ps  0 ps      +5.4 ps  not read 0       90,215 cells, 52.77%
 13 top sign-off, stopped for ECO   ef80e6b          routed, sign-off stopped   -3.9 ps   -3.9 ps   met      not read not run die 1,118.880 x 671.220 um
 13 top sign-off after the ECO     f8dd137          ECO, sign-off stopped      +5.1 ps   0 ps      +7.4 ps  not read not run die 1,118.880 x 671.220 um
+14 flat timing                    f8dd137          flat, both modes, SS, FF   -11.5 ps  not run   -4.2 ps  not run  not run top port paths only
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -85,4 +86,5 @@ Run 10, Mutant Check             mutant figures of both levels and the survivors
 Run 11, Clock Insertion          the top's setup miss on the ready input, and the SLVT clock trees
 Run 12, Engine Sign-off ef80e6b  the engine's whole run on the SLVT tree, and its mutant miss
 Run 13, Top Sign-off ef80e6b     the top on the SLVT tree, its last setup miss and the ECO
+Run 14, Flat Timing              both levels flat, and the top's port paths that miss there
 ================================ ==============================================================
