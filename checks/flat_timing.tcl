@@ -113,11 +113,80 @@ if {[llength $unannotated]} {
 # Constraints
 # ======================================================================
 
+# Clock arrival of a register, midway between early and late, and its
+# clock's period
+proc clock_arrival {pin corner} {
+  set clock [lindex [get_property $pin clocks] 0]
+  set waveform [lmap edge [$clock waveform] { sta::time_sta_ui $edge }]
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  set found [regexp -all -inline {\(\S+ ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $text]
+  if {[llength $found] != 4} {
+    error "[get_full_name $pin]: unparsed arrival '[string trim $text]'"
+  }
+  lassign $found all edge early late
+  set offset [expr {$edge eq "^" ? [lindex $waveform 0] : [lindex $waveform 1]}]
+  return [list [expr {($early + $late) / 2.0 - $offset}] [get_property $clock period]]
+}
+
+# The top's port budgets count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where each
+# engine is a timing view. Taken over every register of the flat design,
+# the mean would include the engines' later clocked registers.
+proc top_mean_arrival {clock} {
+  global instances corner
+  set_propagated_clock [get_clocks $clock]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach instance $instances {
+      if {[string match "$instance/*" $name]} {
+        set inside 1
+        break
+      }
+    }
+    set cell [get_property $pin instance]
+    if {$inside || [get_property $cell is_macro] ||
+        [llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+      continue
+    }
+    dict set arrivals $name [list $pin [lindex [clock_arrival $pin $corner] 0]]
+  }
+  if {![dict size $arrivals]} {
+    error "$clock reaches no register of the top"
+  }
+  set times [lmap value [dict values $arrivals] { lindex $value 1 }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set nearest ""
+  dict for {name value} [lsort -stride 2 -index 0 $arrivals] {
+    lassign $value pin time
+    if {$nearest eq "" || abs($time - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($time - $mean)}]
+    }
+  }
+  puts [format "Port budgets of %s count from %s, %.1f ps against the top's mean of %.1f ps over %d registers" \
+    $clock [get_full_name $nearest] [lindex [clock_arrival $nearest $corner] 0] $mean [dict size $arrivals]]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
 # The top's constraints time the whole design. The block's derates on
 # library cells (its macro with a typical view only) are taken from the
 # block's own constraints, since the top has no such cell itself.
+set channel [open $top_sdc]
+set text [read $channel]
+close $channel
+set references [regsub -all {\mat_mean_arrival\M} $text top_mean_arrival text]
+if {!$references} {
+  error "$top_sdc sets no port budget from the mean clock arrival"
+}
+set flat_sdc [file join [setting OUTPUT_DIR] [file rootname [file tail $top_sdc]]_${corner}_flat.sdc]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+
 set ::clock_tree_built 1
-read_sdc $top_sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 set derates 0
 set channel [open $block_sdc]
@@ -191,18 +260,6 @@ puts "  slack in ps; sign-off: the level's own figure at $report_corner, for thi
 set bar_share 0.05
 set bar_ps    30.0
 
-proc clock_arrival {pin corner} {
-  set clock [lindex [get_property $pin clocks] 0]
-  set waveform [lmap edge [$clock waveform] { sta::time_sta_ui $edge }]
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  set found [regexp -all -inline {\(\S+ ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $text]
-  if {[llength $found] != 4} {
-    error "[get_full_name $pin]: unparsed arrival '[string trim $text]'"
-  }
-  lassign $found all edge early late
-  set offset [expr {$edge eq "^" ? [lindex $waveform 0] : [lindex $waveform 1]}]
-  return [list [expr {($early + $late) / 2.0 - $offset}] [get_property $clock period]]
-}
 
 set skew_failures 0
 puts [format "  %-12s %9s %10s %10s %8s  %s" instance registers "mean (ps)" "worst (ps)" bar "worst register"]

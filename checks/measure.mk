@@ -177,7 +177,7 @@ $(foreach level,$(LEVELS_MEASURED),$(eval $(call rc_level,$(level))))
 # flat_session: mode, corner
 flat_suffix  = $(if $(filter shift,$(1)),_shift)
 flat_session = TOP=$(MEASURE_TOP) BLOCK=$(MEASURE_BLOCK) TECH_DIR=$(abspath $(TECH_DIR)) MODE=$(1) CORNER=$(2) \
-  REPORT_CORNER=$(SIGNOFF_CORNER_$(2)) \
+  REPORT_CORNER=$(SIGNOFF_CORNER_$(2)) OUTPUT_DIR=$(abspath $(MEASURE_DIR)/flat) \
   TOP_SDC=$(SDC_DIR)/$(MEASURE_TOP)$(call flat_suffix,$(1)).sdc \
   BLOCK_SDC=$(SDC_DIR)/$(MEASURE_BLOCK)$(call flat_suffix,$(1)).sdc \
   TOP_NETLIST=$(SIGNOFF_DIR)/$(MEASURE_TOP)/layout/final.v \

@@ -79,8 +79,9 @@ R7   The engine's port registers are clocked  serious  The top's tree treats eac
      hold at the fast corner misses by about           minimum input delay of 0 ps that the       buffer count (run 14). Paths across the engine
      54 ps a bit, about 19,000 delay cells,            engine meets alone.                        ports meet at every corner, engine hold reads
      while each level passes alone.                                                               +5.5 ps flat against +5.4 ps alone, and the
-                                                                                                  boundary registers are within 30 ps. Only the
-                                                                                                  top's port paths miss flat (up to 11.5 ps).
+                                                                                                  boundary registers are within 30 ps. With the
+                                                                                                  port budgets on the top's own registers, every
+                                                                                                  mode and corner meets flat (run 15).
 R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold at the fast corner after the clock
      engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and tree (+5.2 ps, flow estimate) and at sign-off
      against about 31 ps of clock to output,           hold repair is counted in the outline      after routing (+4.1 ps, run 07 of the run
@@ -147,10 +148,6 @@ F1   The staged region starts on a whole beat minor    None. The interface speci
 
 The following findings are not yet fully covered.
 
-* R7 is met across the engine ports in flat timing (run 14 of the run log),
-  but the top's own port paths miss there by up to 11.5 ps, because the
-  flat session's mean clock arrival, from which the port budgets count,
-  includes the engines' registers.
 * R9 is met at sign-off after the SLVT clock trees and the ECO (setup +5.1
   ps, run 13), but no whole sign-off run of that layout has ended.
 * R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full

@@ -87,4 +87,5 @@ Run 11, Clock Insertion          the top's setup miss on the ready input, and th
 Run 12, Engine Sign-off ef80e6b  the engine's whole run on the SLVT tree, and its mutant miss
 Run 13, Top Sign-off ef80e6b     the top on the SLVT tree, its last setup miss and the ECO
 Run 14, Flat Timing              both levels flat, and the top's port paths that miss there
+Run 15, Flat Timing Reference    flat timing with the port budgets on the top's own registers
 ================================ ==============================================================

@@ -43,7 +43,7 @@ so those figures are estimates.
 | engine hold slack at sign-off, SS, TT and FF | 0 ps | +5.4 ps (FF) | ef80e6b, run 12 |
 | top setup slack at sign-off, SS | 0 ps | +5.1 ps after the ECO (-3.9 ps on one `m_axis_tready` endpoint before it) | f8dd137, run 13 (`signoff run signoff/dcmp_cluster.toml`, stopped in DRC) |
 | top hold slack at sign-off, SS, TT and FF | 0 ps | +7.4 ps (FF) | f8dd137, run 13 |
-| flat timing across both levels | setup and hold met | met inside and across the engine ports; top port paths -11.5 ps setup, -4.2 ps hold | f8dd137, run 14 (`make measure-flat`) |
+| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +5.1 ps setup, +7.4 ps hold; engines +59.6 ps, +5.5 ps | f8dd137 layout, run 15 (`make measure-flat`) |
 | copy latency | at most 13 cycles | 10 cycles | ef80e6b, run 12 (engine bench `test=copy_latency`) |
 | sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
 | engine utilization | 52% | 52.77% at sign-off | ef80e6b, run 12 |
