@@ -187,7 +187,7 @@ equiv-synth: $(EQUIV_DIR)/dcmp_engine_synth/equiv.sha
 VIEW_CORNERS := slow typical fast
 
 # view_files: level
-view_files = $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/final.spef \
+view_files = $(call final_dir,$(1))/final.gds $(call final_dir,$(1))/final.v $(call final_dir,$(1))/final.spef \
   $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) \
   $(SDC_DIR)/$(1).sdc $(SDC_DIR)/$(1)_shift.sdc
 

@@ -89,7 +89,7 @@ measure-vt:
 # A routed level is timed on the sign-off extraction. SKEW_STAGE names
 # a clock tree stage's database instead, timed on placement estimates.
 SKEW_STAGE ?= final
-skew_design = $(strip $(if $(filter final,$(SKEW_STAGE)),$(PNR_DIR)/$(1)/final.def,\
+skew_design = $(strip $(if $(filter final,$(SKEW_STAGE)),$(call final_dir,$(1))/final.def,\
   $(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(SKEW_STAGE)).odb))
 skew_parasitics = $(if $(filter final,$(SKEW_STAGE)),\
   SPEF_SLOW=$(call signoff_spef,$(1),slow) SPEF_FAST=$(call signoff_spef,$(1),fast),ESTIMATE=placement)
@@ -133,9 +133,9 @@ $(foreach level,$(LEVELS_MEASURED),$(foreach stage,place cts route,$(eval $(call
 
 define margins_level
 $(MEASURE_DIR)/$(1)/signoff.endpoints: $(foreach stage,place cts route,$(MEASURE_DIR)/$(1)/$(stage).endpoints) \
-  $(PNR_DIR)/$(1)/final.def $(call signoff_spef,$(1),slow)
+  $(call final_dir,$(1))/final.def $(call signoff_spef,$(1),slow)
 	$(call capture_run,stage_slack.tcl,$(MEASURE_DIR)/$(1)/signoff.log,\
-	  $(call session,$(1),$(PNR_DIR)/$(1)/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
+	  $(call session,$(1),$(call final_dir,$(1))/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
 	  SPEF_SLOW=$(call signoff_spef,$(1),slow) STAGE=signoff OUTPUT=$$(abspath $$@) \
 	  STAGE_FILES="$$(abspath $$(filter %.endpoints,$$^))")
 .PHONY: measure-margins-$(1)
@@ -153,15 +153,15 @@ $(foreach level,$(LEVELS_MEASURED),$(eval $(call margins_level,$(level))))
 # Both sides time the final layout, so that the same cells and nets are
 # compared: first on global-route estimates, then on the extraction.
 define rc_level
-$(MEASURE_DIR)/$(1)/paths_estimate.txt: $(PNR_DIR)/$(1)/final.odb $(CHECKS_DIR)/path_delays.tcl \
+$(MEASURE_DIR)/$(1)/paths_estimate.txt: $(call final_dir,$(1))/final.odb $(CHECKS_DIR)/path_delays.tcl \
   $(CHECKS_DIR)/timing_session.tcl
 	@mkdir -p $$(@D)
 	$(call capture_run,path_delays.tcl,$(MEASURE_DIR)/$(1)/paths_estimate.log,\
 	  $(call session,$(1),$$<,$(SDC_DIR)/$(1).sdc) ESTIMATE=global_routing CLOCK_TREE=1 OUTPUT=$$(abspath $$@))
-$(MEASURE_DIR)/$(1)/paths_extracted.txt: $(MEASURE_DIR)/$(1)/paths_estimate.txt $(PNR_DIR)/$(1)/final.def \
+$(MEASURE_DIR)/$(1)/paths_extracted.txt: $(MEASURE_DIR)/$(1)/paths_estimate.txt $(call final_dir,$(1))/final.def \
   $(call signoff_spef,$(1),slow)
 	$(call capture_run,path_delays.tcl,$(MEASURE_DIR)/$(1)/paths_extracted.log,\
-	  $(call session,$(1),$(PNR_DIR)/$(1)/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
+	  $(call session,$(1),$(call final_dir,$(1))/final.def,$(SDC_DIR)/$(1).sdc) CLOCK_TREE=1 \
 	  SPEF_SLOW=$(call signoff_spef,$(1),slow) PATH_FILE=$$(abspath $$<) OUTPUT=$$(abspath $$@))
 .PHONY: measure-rc-$(1)
 measure-rc-$(1): $(MEASURE_DIR)/$(1)/paths_extracted.txt

@@ -11,6 +11,11 @@ ROUTE_STAGES := cts route_global route_detail final
 ROUTE_COMMON  = $(PNR_COMMON) $(TECH_DIR)/cts_cells.txt $(TECH_DIR)/hold_cells.txt $(FLOW_DIR)/lib/repair_cells.tcl \
                 $(TOOLS_DIR)/pnr/route.mk
 
+# A level with a scripted change on its routed database hands off the
+# changed layout.
+ECO_LEVELS := dcmp_cluster
+final_dir   = $(PNR_DIR)/$(1)$(if $(filter $(1),$(ECO_LEVELS)),_eco)
+
 # ----------------------------------------------------------------------
 # Stage rule
 # ----------------------------------------------------------------------
@@ -42,9 +47,9 @@ $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/final.spef: $(PNR_DIR)/$(1)/final.sha ;
 $(eval $(call gds_rule,$(PNR_DIR)/$(1),$(1),$(3),$(4)))
 
 # Abstract and timing views, each corner in a session of its own
-$(VIEWS_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/final.odb $(FLOW_DIR)/lib/views.tcl
+$(VIEWS_DIR)/$(1)/$(1).lef: $(call final_dir,$(1))/final.odb $(FLOW_DIR)/lib/views.tcl
 	@mkdir -p $$(@D)
-	VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) \
+	VIEW=lef VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) STAGE_DIR=$(abspath $(call final_dir,$(1))) \
 	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1).lef.log)
 
 $(foreach corner,slow typical fast,$(eval $(call view_corner,$(1),$(corner))))
@@ -84,10 +89,10 @@ endef
 
 # view_corner: block, corner
 define view_corner
-$(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final.spef $(FLOW_DIR)/lib/views.tcl \
-  $(FLOW_DIR)/$(1)/clock.tcl $(TECH_DIR)/lib_$(2).txt
+$(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(call final_dir,$(1))/final.odb $(call final_dir,$(1))/final.spef \
+  $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/clock.tcl $(TECH_DIR)/lib_$(2).txt
 	@mkdir -p $$(@D)
-	VIEW=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) \
+	VIEW=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) STAGE_DIR=$(abspath $(call final_dir,$(1))) \
 	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1)_$(2).log)
 endef
 
