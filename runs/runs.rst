@@ -88,4 +88,5 @@ Run 12, Engine Sign-off ef80e6b  the engine's whole run on the SLVT tree, and it
 Run 13, Top Sign-off ef80e6b     the top on the SLVT tree, its last setup miss and the ECO
 Run 14, Flat Timing              both levels flat, and the top's port paths that miss there
 Run 15, Flat Timing Reference    flat timing with the port budgets on the top's own registers
+Run 16, Correlation and Margins  RC correlation and stage margins of the SLVT-tree layouts
 ================================ ==============================================================

@@ -23,11 +23,10 @@ mutant bar, 13 of 20 against 14. The top's clock trees were rebuilt from SLVT ce
 (run 11), and a scripted ECO of faster cell flavours on the routed top closed its
 last setup miss. On that layout every timing, clock, constraint, power, grid and LVS
 check of the sign-off command passes (run 13), but the whole run was stopped in its
-DRC check, so the top's DRC, drop verdict and level check have not ended. Since the
-top's configuration names its ECO folder, the sign-off command's mutant check stops
-while reading the top's RTL (an internal assertion of its reader), so the top's mutant
-figure is that of the last draw that ran, at f6c86d1; the pending row gives the
-reason. Both levels miss the RC correlation target, measured before the clock change.
+DRC check, so the top's DRC, drop verdict and level check have not ended. The top's
+mutant check runs on its ECO configuration and catches 22 of 30 against a bar of 26.
+Flat timing meets in every mode and corner (run 15), and the stage margins of both
+levels pass (run 16). Both levels miss the RC correlation target.
 RTL freeze is declared in the specification (section 6.2.1), with the frozen
 outlines. Every open item stands in `signoff/pending`.
 
@@ -56,10 +55,10 @@ so those figures are estimates.
 | top size (planned 16,000 instances) | corrected at first synthesis | 41,356 cells synthesized | ef80e6b, `make synth-cluster` |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 22 of 30 and 15 of 20 | ef80e6b, run 12; f6c86d1, `signoff run signoff/dcmp_cluster.toml --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 22 of 30 and 15 of 20 | ef80e6b, run 12; 9f91196, `signoff run signoff/dcmp_cluster.toml --only mutants` |
 | equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
-| layer RC correlation | mean within 3%, 95% within 8% | engine mean 6.35%, 74.5% within 8%; top 3.27%, 92.0% | 8acb990 and 53ba73f, run 08 (`make measure-rc-LEVEL`) |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 98.9%, 98.0% and 99.8% after placement, tree and global route; top 82.6%, 100.0% and 49.8% | 8acb990 and 53ba73f, run 08 (`make measure-margins-LEVEL`) |
+| layer RC correlation | mean within 3%, 95% within 8% | engine mean 5.32%, 91.7% within 8%; top 6.16%, 73.9% | ef80e6b engine and f8dd137 top layouts, run 16 (`make measure-rc-LEVEL`) |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.6%, 99.2% and 100.0% after placement, tree and global route; top 99.3%, 100.0% and 98.6% | ef80e6b engine and f8dd137 top layouts, run 16 (`make measure-margins-LEVEL`) |
 
 Run records and the table of runs are in `runs/`.
 
