@@ -154,3 +154,5 @@ The following findings are not yet fully covered.
   chunk of the reference encoder's worst pair. Such a chunk can overrun and
   must be resubmitted with staging off. No run sends that chunk.
 * R10 prints the ingress rate while staging, but no bar is checked on it.
+* No cluster run sends ``s_axis_tvalid`` with gaps, since the testbench's
+  ingress gap setting is 0 in every run (run 17).

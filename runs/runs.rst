@@ -89,4 +89,5 @@ Run 13, Top Sign-off ef80e6b     the top on the SLVT tree, its last setup miss a
 Run 14, Flat Timing              both levels flat, and the top's port paths that miss there
 Run 15, Flat Timing Reference    flat timing with the port budgets on the top's own registers
 Run 16, Correlation and Margins  RC correlation and stage margins of the SLVT-tree layouts
+Run 17, Mutant Survivors Again   the engine's mutant 110 and the top's eight survivors, simulated
 ================================ ==============================================================
