@@ -90,4 +90,5 @@ Run 14, Flat Timing              both levels flat, and the top's port paths that
 Run 15, Flat Timing Reference    flat timing with the port budgets on the top's own registers
 Run 16, Correlation and Margins  RC correlation and stage margins of the SLVT-tree layouts
 Run 17, Mutant Survivors Again   the engine's mutant 110 and the top's eight survivors, simulated
+Run 18, Capacitance Trial        RC correlation with the estimation capacitance scaled
 ================================ ==============================================================
