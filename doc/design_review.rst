@@ -89,11 +89,11 @@ R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are 
      cells an engine and 60 to 150 ps of the                                                      counted in the routed engine; the macro clocks
      bank request path.                                                                           lead their input registers by 43 to 58 ps at
                                                                                                   the fast corner.
-R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from               Cluster sign-off timing, run 08 of the run
-     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   log. The egress outputs meet, and
-     uncertainty.                                      and count and 300 ps from the queue flops  m_axis_tready to the queue's pointer misses
-                                                       to the pins.                               setup by 26.5 ps on 18 endpoints, which stands
-                                                                                                  on the pending list.
+R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps from               Cluster sign-off timing. At run 08
+     ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   m_axis_tready to the queue's pointer missed
+     uncertainty.                                      and count and 300 ps from the queue flops  setup by 26.5 ps. After the SLVT clock trees
+                                                       to the pins.                               and the ECO, the whole run 19 meets it by
+                                                                                                  +5.1 ps, and the egress outputs meet.
 R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank       Cluster bench ``test=back_to_back``,
      priority, credits had to count flop               priority, the input buffer holds two       back-to-back chunks on the case
      entries, 12 input beats an engine to              beats, and the credit is the reserved      ``back_to_back`` with the ingress rate while
@@ -148,8 +148,6 @@ F1   The staged region starts on a whole beat minor    None. The interface speci
 
 The following findings are not yet fully covered.
 
-* R9 is met at sign-off after the SLVT clock trees and the ECO (setup +5.1
-  ps, run 13), but no whole sign-off run of that layout has ended.
 * R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full
   chunk of the reference encoder's worst pair. Such a chunk can overrun and
   must be resubmitted with staging off. No run sends that chunk.

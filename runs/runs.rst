@@ -39,8 +39,12 @@ engine mutants                     not recorded     mutants, control draw 12   n
 11 clock insertion, SLVT M6-M7     ef80e6b          routed, flow final report  +2.1 ps   not run   +8.1 ps  not read not run top latency 680 ps late, SS
 12 engine sign-off                 ef80e6b          routed, whole sign-off run +60.0 ps  0 ps      +5.4 ps  not read 0       90,215 cells, 52.77%
 13 top sign-off, stopped for ECO   ef80e6b          routed, sign-off stopped   -3.9 ps   -3.9 ps   met      not read not run die 1,118.880 x 671.220 um
-13 top sign-off after the ECO     f8dd137          ECO, sign-off stopped      +5.1 ps   0 ps      +7.4 ps  not read not run die 1,118.880 x 671.220 um
-14 flat timing                    f8dd137          flat, both modes, SS, FF   -11.5 ps  not run   -4.2 ps  not run  not run top port paths only
+13 top sign-off after the ECO      f8dd137          ECO, sign-off stopped      +5.1 ps   0 ps      +7.4 ps  not read not run die 1,118.880 x 671.220 um
+14 flat timing                     f8dd137          flat, both modes, SS, FF   -11.5 ps  not run   -4.2 ps  not run  not run top port paths only
+15 flat timing, top reference      f8dd137          flat, both modes, SS, FF   +5.1 ps   not run   +5.5 ps  not run  not run every mode and corner met
+16 RC correlation and margins      ef80e6b, f8dd137 measurement scripts        not run   not run   not run  not run  not run engine RC 5.32%, top 6.16%
+18 capacitance at 0.85 times       ef80e6b, f8dd137 measurement scripts        not run   not run   not run  not run  not run engine RC 0.29%, top 2.04%
+19 top whole sign-off              9f91196          ECO, whole sign-off run    +5.1 ps   0 ps      +7.4 ps  0        0       64,360 cells, 2.089 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -91,4 +95,5 @@ Run 15, Flat Timing Reference    flat timing with the port budgets on the top's 
 Run 16, Correlation and Margins  RC correlation and stage margins of the SLVT-tree layouts
 Run 17, Mutant Survivors Again   the engine's mutant 110 and the top's eight survivors, simulated
 Run 18, Capacitance Trial        RC correlation with the estimation capacitance scaled
+Run 19, Top Whole Sign-off       the top's first whole run to the end, and its recorded figures
 ================================ ==============================================================

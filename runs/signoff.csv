@@ -1,4 +1,16 @@
 name,figure,value
+dcmp_cluster,bench_egress_bytes_per_cycle_per_offset,4.171
+dcmp_cluster,cell_area_um2,9111.46
+dcmp_cluster,core_area_um2,747153
+dcmp_cluster,die_area_um2,751015
+dcmp_cluster,excepted_endpoints,0
+dcmp_cluster,exceptions,2
+dcmp_cluster,hold_slack_ns,0.007368
+dcmp_cluster,period_ns,0.9375
+dcmp_cluster,power_mw,934.932
+dcmp_cluster,setup_slack_ns,0.005092
+dcmp_cluster,synth_cells,41348
+dcmp_cluster,wire_length_um,2.0888e+06
 dcmp_engine,bench_copy_latency_cycles,10
 dcmp_engine,cell_area_um2,12749.9
 dcmp_engine,core_area_um2,66932.9
