@@ -89,3 +89,8 @@ ir_drop_pct = 1.7
 [[goal]]
 figure = "bench_egress_bytes_per_cycle_per_offset"
 min    = 3.5
+
+# Outline frozen at RTL freeze, 1,118.880 um x 671.220 um
+[[goal]]
+figure = "die_area_um2"
+max    = 751015

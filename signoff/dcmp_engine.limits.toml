@@ -36,3 +36,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_copy_latency_cycles"
 max    = 13
+
+# Outline frozen at RTL freeze, 260.928 um x 260.820 um
+[[goal]]
+figure = "die_area_um2"
+max    = 68056
