@@ -19,6 +19,11 @@ VIEWS_DIR   := $(BUILD)/views
 HANDOFF_DIR := $(BUILD)/handoff
 THREADS     := 4
 SIGNOFF     := signoff
+SIGNOFF_JOBS_dcmp_engine  ?= 5
+SIGNOFF_JOBS_dcmp_cluster ?= 9
+SIGNOFF_TIMING_JOBS       ?= 4
+SIGNOFF_MAKE_JOBS         ?= 4
+SIGNOFF_DIR               ?= $(BUILD)/signoff
 LEVELS      := dcmp_engine dcmp_cluster
 
 include $(TOOLS_DIR)/tools.mk
@@ -215,7 +220,16 @@ define signoff_level
 
 # Whole sign-off, from the routed database and views
 signoff-$(1): views-$(1)
-	$(SIGNOFF) run signoff/$(1).toml
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1))
+
+# Timing alone, into a folder of its own: the project's measurements read
+# its extraction, netlist and figures. A timing miss is the whole run's to
+# judge; this run only has to write them.
+$(SIGNOFF_DIR)/$(1).timing/report.json: $(HANDOFF_DIR)/$(1)/handoff.sha
+	$(SIGNOFF) run signoff/$(1).toml --only slack --out $(SIGNOFF_DIR)/$(1).timing -j $(SIGNOFF_TIMING_JOBS) || true
+	@test -s $$@ || { echo "$$@: the timing run wrote no report"; exit 1; }
+.PHONY: signoff-timing-$(1)
+signoff-timing-$(1): $(SIGNOFF_DIR)/$(1).timing/report.json
 
 # Constraints and taps before routing
 early-$(1): $(2)
@@ -234,16 +248,15 @@ $(eval $(call signoff_level,dcmp_cluster,$(SYNTH_DIR)/dcmp_cluster/synth.v))
 # The top is judged after its scripted change on the routed database
 signoff-dcmp_cluster: eco-cluster
 
-# Every level, then the project's own scripts; a failure of one does not
-# stop the others, and any failure fails the target
-.PHONY: signoff
+# Every level's whole run, and the project's own scripts beside them; a
+# failure of one does not stop the others, and any failure fails the target.
+# Jobs: the engine's run beside the top's layout, the top's run beside the
+# measurements (SIGNOFF_JOBS_* and SIGNOFF_TIMING_JOBS set each run's share).
+.PHONY: signoff signoff-all
 signoff:
-	status=0; \
-	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) || status=1;) \
-	$(MAKE) xcheck-engine xcheck-cluster || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) measure || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_MAKE_JOBS) signoff-all
+
+signoff-all: $(foreach level,$(LEVELS),signoff-$(level)) xcheck-engine xcheck-cluster scan-shift measure
 
 # ======================================================================
 # Continuous integration

@@ -54,8 +54,14 @@ level_layers = SIGNAL_LAYERS=$(shell sed -n 's/^set signal_layers *//p' $(FLOW_D
 session = LEVEL=$(1) TECH_DIR=$(abspath $(TECH_DIR)) DESIGN_FILE=$(2) SDC_FILE=$(3) \
   $(call level_files,$(1)) $(call level_layers,$(1))
 
+# The measurements read the extraction, netlist and figures of a timing run
+# of the sign-off command of their own (make signoff-timing), so that they
+# need not wait for the whole run's layout checks.
+# signoff_timing: level
+signoff_timing = $(SIGNOFF_DIR)/$(1).timing
+
 # signoff_spef: level, corner
-signoff_spef = $(abspath $(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
+signoff_spef = $(abspath $(call signoff_timing,$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
 
 # measure_run: script, log, table start, environment. Prints the table
 # from the log and keeps the script's exit status.
@@ -68,6 +74,13 @@ measure_run = ( $(4) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)); status=$$?; \
 capture_run = ( $(3) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)) || { grep -m1 '^Error' $(2); exit 1; }; tail -1 $(2) )
 
 .PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat
+
+# The timing run's extraction of each corner comes with its report
+define timing_files
+$(call signoff_spef,$(1),slow) $(call signoff_spef,$(1),fast): $(call signoff_timing,$(1))/report.json
+	@test -s $$@ || { echo "$$@: not written by the timing run"; exit 1; }
+endef
+$(foreach level,$(LEVELS_MEASURED),$(eval $(call timing_files,$(level))))
 
 measure: measure-vt measure-skew measure-margins measure-rc measure-flat
 
@@ -100,7 +113,7 @@ skew_session = $(call session,$(1),$(call skew_design,$(1)),$(SDC_DIR)/$(2).sdc)
 
 define skew_level
 .PHONY: measure-skew-$(1)
-measure-skew-$(1):
+measure-skew-$(1): $(if $(filter final,$(SKEW_STAGE)),$(call signoff_timing,$(1))/report.json)
 	@mkdir -p $(MEASURE_DIR)/$(1)
 	@failed=0; \
 	$(foreach mode,$(1) $(1)_shift,$$(call measure_run,port_skew.tcl,$(MEASURE_DIR)/$(1)/skew_$(mode).log,\
@@ -180,14 +193,14 @@ flat_session = TOP=$(MEASURE_TOP) BLOCK=$(MEASURE_BLOCK) TECH_DIR=$(abspath $(TE
   REPORT_CORNER=$(SIGNOFF_CORNER_$(2)) OUTPUT_DIR=$(abspath $(MEASURE_DIR)/flat) \
   TOP_SDC=$(SDC_DIR)/$(MEASURE_TOP)$(call flat_suffix,$(1)).sdc \
   BLOCK_SDC=$(SDC_DIR)/$(MEASURE_BLOCK)$(call flat_suffix,$(1)).sdc \
-  TOP_NETLIST=$(SIGNOFF_DIR)/$(MEASURE_TOP)/layout/final.v \
-  BLOCK_NETLIST=$(SIGNOFF_DIR)/$(MEASURE_BLOCK)/layout/final.v \
+  TOP_NETLIST=$(call signoff_timing,$(MEASURE_TOP))/layout/final.v \
+  BLOCK_NETLIST=$(call signoff_timing,$(MEASURE_BLOCK))/layout/final.v \
   TOP_SPEF=$(call signoff_spef,$(MEASURE_TOP),$(2)) BLOCK_SPEF=$(call signoff_spef,$(MEASURE_BLOCK),$(2)) \
-  TOP_REPORT=$(SIGNOFF_DIR)/$(MEASURE_TOP)/report.json \
-  BLOCK_REPORT=$(SIGNOFF_DIR)/$(MEASURE_BLOCK)/report.json
+  TOP_REPORT=$(call signoff_timing,$(MEASURE_TOP))/report.json \
+  BLOCK_REPORT=$(call signoff_timing,$(MEASURE_BLOCK))/report.json
 
 # Every mode and corner runs, and any miss fails the target at the end
-measure-flat:
+measure-flat: $(foreach level,$(LEVELS_MEASURED),$(call signoff_timing,$(level))/report.json)
 	@mkdir -p $(MEASURE_DIR)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call measure_run,flat_timing.tcl,\

@@ -244,44 +244,137 @@ foreach cell $hold_cells {
 # Per-layer RC
 # ======================================================================
 
-# The platform's correlated values (per um, in kilohm and picofarad) stand
-# for M1 to M7. M8 and M9 carry power only and get no value there, so their
-# resistance comes from the kit's extraction rules.
+# Resistance and capacitance per um of M1 to M9 are derived here from the
+# kit's extraction rules, the same rules that the sign-off extraction reads,
+# at the width and track spacing that the router uses on each layer (the
+# technology LEF's WIDTH, and PITCH less WIDTH):
+#   resistance   the rules' RESOVER 0 table, which holds one resistance per
+#                layer for the minimum width (kilohm per um);
+#   capacitance  a wire between the layers below and above it (OVER n-1
+#                UNDER n+1; M1 UNDER 2), with a neighbour on one side at the
+#                track spacing and the other track free: the coupling to the
+#                neighbour plus the mean of the wire's ground capacitance at
+#                the track spacing and at the rules' widest spacing, where no
+#                neighbour is seen (picofarad per um in the rules, written in
+#                femtofarad per um, the Liberty unit).
+# Spacings between two rows of a table are interpolated linearly. Via
+# resistances keep the platform's values. The derivation and the table are
+# given in the specification, section on the flow hand-off.
 set rc_tcl [file join $platform setRC.tcl]
 set rc_text [read_text $rc_tcl]
-set layer_r [dict create]
-set layer_c [dict create]
 set via_r   [dict create]
 foreach line [split $rc_text \n] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-        dict set layer_r $layer $r
-        dict set layer_c $layer $c
-    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
         dict set via_r $via $r
-    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
-        set signal_rc [list $r $c]
     }
 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $layer_r $layer]} {
-        fail "no RC for $layer in $rc_tcl"
-    }
-}
-if {![info exists signal_rc]} {
-    fail "no signal wire RC in $rc_tcl"
+if {![dict size $via_r]} {
+    fail "no via resistance in $rc_tcl"
 }
 
 set rules [read_text [file join $platform rcx_patterns.rules]]
-foreach layer {M8 M9} {
-    set number [string range $layer 1 end]
-    if {![regexp "Metal $number RESOVER 0\\s*\\nDIST count \\d+ width \\S+\\s*\\n\\S+ \\S+ \\S+ (\\S+)" $rules -> r]} {
-        fail "no resistance for $layer in the extraction rules"
+set tech_lef [read_text [file join $lef_dir asap7_tech_1x_201209.lef]]
+
+# rules_table: the rows of one DIST table, as lists of numbers.
+proc rules_table {name} {
+    set pattern "(?n)^[string map {{ } {\s+}} $name]\\s*\nDIST count (\\d+) width (\\S+)\\s*\n"
+    if {![regexp -indices $pattern $::rules whole count_at width_at]} {
+        fail "no table '$name' in the extraction rules"
     }
-    dict set layer_r $layer $r
+    set body_start [expr {[lindex $whole 1] + 1}]
+    set body_end [string first "END DIST" $::rules $body_start]
+    if {$body_end < 0} {
+        fail "table '$name' in the extraction rules has no end"
+    }
+    set rows {}
+    foreach line [split [string range $::rules $body_start [expr {$body_end - 1}]] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        foreach value $line {
+            if {![string is double -strict $value]} {
+                fail "unparsed row '$line' in table '$name' of the extraction rules"
+            }
+        }
+        lappend rows $line
+    }
+    set count [string range $::rules {*}$count_at]
+    if {[llength $rows] != $count || $count == 0} {
+        fail "table '$name' in the extraction rules has [llength $rows] rows for $count"
+    }
+    return [list [string range $::rules {*}$width_at] $rows]
+}
+
+# at_spacing: column COLUMN of a table's rows at spacing SPACING.
+proc at_spacing {rows spacing column} {
+    foreach a [lrange $rows 0 end-1] b [lrange $rows 1 end] {
+        set sa [lindex $a 0]
+        set sb [lindex $b 0]
+        if {$spacing >= $sa - 1e-9 && $spacing <= $sb + 1e-9} {
+            set t [expr {($spacing - $sa) / ($sb - $sa)}]
+            return [expr {[lindex $a $column] + $t * ([lindex $b $column] - [lindex $a $column])}]
+        }
+    }
+    fail "spacing $spacing lies outside the extraction rules' table"
+}
+
+# lef_layer_value: the first value of KEY in the routing layer LAYER.
+proc lef_layer_value {layer key} {
+    if {![regexp "(?n)^LAYER $layer\\s*\n((?:.*\n)*?)END $layer" $::tech_lef -> body]} {
+        fail "no layer $layer in the technology LEF"
+    }
+    if {![regexp "(?n)^\\s*$key\\s+(\\S+)(?:\\s+(\\S+))?\\s*;" $body -> value second]} {
+        fail "no $key for $layer in the technology LEF"
+    }
+    # A pitch given in x and y: the tracks of a horizontal layer lie in y.
+    if {$second ne ""} {
+        if {![regexp {(?n)^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)} $body -> direction]} {
+            fail "no direction for $layer in the technology LEF"
+        }
+        if {$direction eq "HORIZONTAL"} {
+            set value $second
+        }
+    }
+    return $value
+}
+
+set layer_r [dict create]
+set layer_c [dict create]
+set rc_rows {}
+foreach number {1 2 3 4 5 6 7 8 9} {
+    set layer M$number
+    lassign [rules_table "Metal $number RESOVER 0"] -> rows
+    dict set layer_r $layer [lindex $rows 0 3]
+    if {$number > 7} {
+        continue
+    }
+    set width [lef_layer_value $layer WIDTH]
+    set spacing [expr {[lef_layer_value $layer PITCH] - $width}]
+    if {$number == 1} {
+        set name "Metal 1 UNDER 2"
+    } else {
+        set name "Metal $number OVER [expr {$number - 1}] UNDER [expr {$number + 1}]"
+    }
+    lassign [rules_table $name] rules_width rows
+    if {abs($rules_width - $width) > 1e-9} {
+        fail "$layer: the extraction rules give width $rules_width, the LEF $width"
+    }
+    set coupling [at_spacing $rows $spacing 1]
+    set ground [at_spacing $rows $spacing 2]
+    set ground_alone [lindex $rows end 2]
+    set c [expr {1000.0 * ($coupling + ($ground + $ground_alone) / 2.0)}]
+    if {$c <= 0} {
+        fail "$layer: derived capacitance $c is not positive"
+    }
+    dict set layer_c $layer [format %.5g $c]
+    lappend rc_rows [format "#   %-3s width %.3f  track spacing %.3f  coupling %.4f  ground %.4f  ground alone %.4f" \
+        $layer $width $spacing [expr {1000.0 * $coupling}] [expr {1000.0 * $ground}] [expr {1000.0 * $ground_alone}]]
 }
 
 set rc "[header]\n"
-append rc "# Layers\n"
+append rc "# Layers: resistance in kilohm per um, capacitance in femtofarad per um.\n"
+append rc "# Derivation per layer (femtofarad per um):\n"
+append rc "[join $rc_rows \n]\n"
 foreach layer [lsort -dictionary [dict keys $layer_r]] {
     if {[dict exists $layer_c $layer]} {
         append rc [format "set_layer_rc -layer %-3s -resistance %-12s -capacitance %s\n" \
@@ -295,7 +388,7 @@ foreach via [lsort -dictionary [dict keys $via_r]] {
     append rc [format "set_layer_rc -via %-3s -resistance %s\n" $via [dict get $via_r $via]]
 }
 append rc "\n# Wires before routing\n"
-append rc "set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]\n"
+append rc "set_wire_rc -signal -layers {M2 M3 M4 M5}\n"
 append rc "set_wire_rc -clock -layers {M4 M5}\n"
 
 # ======================================================================
