@@ -303,3 +303,8 @@ help:
 	@echo "early-LEVEL             constraints and taps before routing"
 	@echo "signoff                 sign-off of every level"
 	@echo "ci                      the checks of continuous integration"
+
+# The own scripts of a whole run read the finished layouts
+scan-shift-engine: | views-dcmp_engine
+scan-shift-cluster: | views-dcmp_engine views-dcmp_cluster
+measure-vt: | views-dcmp_engine views-dcmp_cluster
