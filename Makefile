@@ -188,11 +188,14 @@ equiv-synth: $(EQUIV_DIR)/dcmp_engine_synth/equiv.sha
 # Hand-off views
 # ======================================================================
 
-# Each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+# Each level's database, DEF, GDS, LEF, Liberty by corner, netlist, SPEF and
+# SDC by mode. The kit has one set of extraction rules, so one SPEF serves
+# every corner.
 VIEW_CORNERS := slow typical fast
 
 # view_files: level
-view_files = $(call final_dir,$(1))/final.gds $(call final_dir,$(1))/final.v $(call final_dir,$(1))/final.spef \
+view_files = $(call final_dir,$(1))/final.odb $(call final_dir,$(1))/final.def \
+  $(call final_dir,$(1))/final.gds $(call final_dir,$(1))/final.v $(call final_dir,$(1))/final.spef \
   $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) \
   $(SDC_DIR)/$(1).sdc $(SDC_DIR)/$(1)_shift.sdc
 

@@ -107,11 +107,14 @@ pnr-check: $(ENGINE)/place_detail.odb
 	    --settings $(FLOW_DIR)/dcmp_cluster/setup.tcl; \
 	fi
 
-# Layout pictures
-PICTURE = TECH_DIR=$(abspath $(TECH_DIR)) EXTRA_LEFS="$(2)" DEF_FILE=$(abspath $(1)) RESOLUTION=$(3) \
-  IMAGE_FILE=$(abspath $(1:.def=.png)) QT_QPA_PLATFORM=offscreen \
-  openroad -no_init -exit $(FLOW_DIR)/lib/picture.tcl > $(1:.def=.picture.log)
+# Placement pictures. A picture of the top draws each engine's macros and
+# cells from the engine's routed DEF.
+# PICTURE: DEF, extra LEF files, picture, partition DEF, small picture
+PICTURE = TECH_DIR=$(abspath $(TECH_DIR)) EXTRA_LEFS="$(2)" DEF_FILE=$(abspath $(1)) \
+  IMAGE_FILE=$(abspath $(3)) PARTITION_DEF=$(if $(4),$(abspath $(4))) SMALL_IMAGE_FILE=$(if $(5),$(abspath $(5))) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/lib/picture.tcl > $(1:.def=.picture.log)
 pnr-pictures:
-	$(call PICTURE,$(ENGINE)/place_detail.def,,0.2)
+	$(call PICTURE,$(ENGINE)/place_detail.def,,$(ENGINE)/place_detail.png)
 	@if [ -f $(CLUSTER)/place_detail.def ]; then \
-	  $(call PICTURE,$(CLUSTER)/place_detail.def,$(abspath $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef),0.25); fi
+	  $(call PICTURE,$(CLUSTER)/place_detail.def,$(abspath $(VIEWS_DIR)/dcmp_engine/dcmp_engine.lef),\
+	    $(CLUSTER)/place_detail.png,$(ENGINE)/final.def); fi

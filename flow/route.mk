@@ -87,12 +87,16 @@ $(PNR_DIR)/$(1)_eco/final.odb $(PNR_DIR)/$(1)_eco/final.def $(PNR_DIR)/$(1)_eco/
 $(eval $(call gds_rule,$(PNR_DIR)/$(1)_eco,$(1),$(2),$(3)))
 endef
 
+# block_views: level, corner. The timing views of the blocks inside a level.
+block_views = $(if $(filter dcmp_cluster,$(1)),$(VIEWS_DIR)/dcmp_engine/dcmp_engine_$(2).lib)
+
 # view_corner: block, corner
 define view_corner
 $(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(call final_dir,$(1))/final.odb $(call final_dir,$(1))/final.spef \
-  $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/clock.tcl $(TECH_DIR)/lib_$(2).txt
+  $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/clock.tcl $(TECH_DIR)/lib_$(2).txt $(call block_views,$(1),$(2))
 	@mkdir -p $$(@D)
 	VIEW=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) STAGE_DIR=$(abspath $(call final_dir,$(1))) \
+	  $(if $(call block_views,$(1),$(2)),BLOCK_VIEWS="$(abspath $(call block_views,$(1),$(2)))") \
 	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1)_$(2).log)
 endef
 
@@ -116,8 +120,12 @@ route-cluster: route-dcmp_cluster views-files-dcmp_cluster
 eco-engine: $(PNR_DIR)/dcmp_engine_eco/final.gds
 eco-cluster: $(PNR_DIR)/dcmp_cluster_eco/final.gds
 
-# Layout pictures of the routed levels
-route-pictures: $(ENGINE)/final.def
-	$(call PICTURE,$(ENGINE)/final.def,,0.2)
-	@if [ -f $(CLUSTER)/final.def ]; then \
-	  $(call PICTURE,$(CLUSTER)/final.def,$(abspath $(ENGINE_VIEWS)),0.8); fi
+# Pictures of the handed-off layouts for the documents
+IMAGES_DIR   ?= doc/images
+ENGINE_FINAL  = $(call final_dir,dcmp_engine)/final.def
+CLUSTER_FINAL = $(call final_dir,dcmp_cluster)/final.def
+route-pictures: $(ENGINE_FINAL)
+	$(call PICTURE,$(ENGINE_FINAL),,$(IMAGES_DIR)/engine_placed.png)
+	@if [ -f $(CLUSTER_FINAL) ]; then \
+	  $(call PICTURE,$(CLUSTER_FINAL),$(abspath $(ENGINE_VIEWS)),$(IMAGES_DIR)/cluster_placed.png,\
+	    $(ENGINE_FINAL),$(IMAGES_DIR)/cluster_small.png); fi

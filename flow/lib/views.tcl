@@ -108,6 +108,14 @@ if {$view eq "lef"} {
 foreach lib [read_list $tech_dir/lib_$view.txt] {
   read_liberty $lib
 }
+
+# A level that holds hardened blocks reads their views of the same corner,
+# so that its own view keeps the paths through them.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach lib $::env(BLOCK_VIEWS) {
+    read_liberty $lib
+  }
+}
 read_db $stage_dir/final.odb
 read_spef $stage_dir/final.spef
 
