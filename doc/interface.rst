@@ -27,7 +27,7 @@ to the design are given below.
 ===============
 
 The cluster's ports are listed in the following table. Every port belongs to
-one clock, and every output comes straight from a flop.
+one clock.
 
 =================== ===== ===== ========= =====================================================
 port                dir   width clock     description
@@ -69,6 +69,14 @@ scan_en             in    1               scan shift enable, held low in functio
 scan_in             in    68              bits 3:0 the top's chains, bit 4+8e+k chain k of engine e
 scan_out            out   68              same order, low in the RTL until the chains are stitched
 =================== ===== ===== ========= =====================================================
+
+No path runs from an input to an output without passing a flop.
+``s_axis_tready``, ``m_axis_tvalid`` and every ``s_axil_*`` output come
+straight from a flop. ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``,
+``m_axis_tid`` and ``m_axis_tuser`` come from a 2:1 select between the two
+entries of the egress queue. The select is steered by 16 copies of the
+queue's read pointer, each of which drives 38 of the 599 bits, so these
+outputs follow the clock edge through one multiplexer.
 
 3 Clocks
 ========
@@ -251,8 +259,8 @@ LAST_SEQUENCE          the sequence number of that chunk
 
 ``CTRL`` lives on ``csr_clk``. All other registers live on ``core_clk``,
 because they count core events, and are read over the synchronous path
-between the clocks. The counters and the ``ERROR`` bits are cleared only by
-core reset.
+between the clocks. The counters are cleared only by core reset. The
+``ERROR`` bits are cleared by core reset and by a write of 1 (section 8.1).
 
 6.2 Access rules
 ----------------
@@ -306,8 +314,7 @@ read                                          returns the value that the registe
 ----------------
 
 The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 8 by
-default and may be 8 to 16. Every output comes straight from a flop, and every
-input goes straight into a flop.
+default and may be 8 to 16.
 
 =========== ===== ===== =====================================================================
 port        dir   width description
@@ -332,6 +339,35 @@ scan_en     in    1
 scan_in     in    8
 scan_out    out   8     low in the RTL
 =========== ===== ===== =====================================================================
+
+Every output but ``scan_out`` comes straight from a flop, and no path runs
+from an input to an output without passing a flop. ``core_rst_n`` goes
+straight into the first flop of the engine's reset pipeline, and ``in_data``
+straight into the port register, whose clock is gated by ``in_valid``. The
+other inputs pass gates before some or all of the flops and clock gates they
+reach, as the following table gives. A data beat at the pins is ``in_valid``
+high with ``in_desc`` and ``in_abort`` low.
+
+=========== ============================ ==============================================================
+input       flops reached directly       logic ahead of the other flops and clock gates it reaches
+=========== ============================ ==============================================================
+in_valid    port register valid, behind  the enable of the port register's clock gate (``in_valid``
+            its synchronous reset        or the reset), and the data-beat decode, which loads the
+                                         staging line address and, while beats remain to be
+                                         staged, sets the staging write valid and steps the next
+                                         line address and the count of beats still to stage
+in_desc     port register                the data-beat decode
+in_abort    port register                the data-beat decode
+cfg_enable  none                         an AND with the free-pending flag and ``sts_busy`` low, into
+                                         ``in_free`` and the free-pending flag
+out_ready   none                         an OR with ``out_valid`` low, then the packer's beat load,
+                                         into ``out_valid``, the enable of the output register's
+                                         clock gate, the packer's beat count, beat group and final
+                                         flag, and the line slots' moved flags, and an AND with
+                                         ``out_valid`` and ``out_last`` into the chunk-done flag
+scan_en     none                         the test enable of every clock gate
+scan_in     none                         not connected in the RTL
+=========== ============================ ==============================================================
 
 The ``out_`` port carries exactly the beats of section 5 for this engine's
 chunks, with the valid and ready handshake. ``sts_busy`` rises no later than 2
@@ -493,38 +529,187 @@ two, as ``FIGURE copy_latency_cycles N``.
 8 Requests that meet on one resource
 ====================================
 
-The outcome wherever two requests can meet on one address or resource is
-given in the following table.
+Wherever two requests can meet on one address or resource, the design gives
+a fixed outcome or leaves the order free, as the following sections give. A
+testbench must accept every outcome that is given as free.
 
-========================================================= ==================================================
-requests                                                  outcome
-========================================================= ==================================================
-AXI4-Lite write and read both pending in one cycle        write first, and the read is taken after the write's
-                                                          response handshake
-``awvalid`` without ``wvalid``, and ``arvalid``           read first, because a write is pending only with both
-``ERROR`` write of 1 and a new error in one core cycle    the bit stays set
-``ERROR`` write of 1 and an error near it in time          free within the timing windows of section 6.2
-parse error and an error last beat in one core cycle      ``ERRORS`` adds 2, both ``ERROR`` bits set
-counter event and a read in one cycle                     the read returns the value before or after
-two or more engines free at once                          the lowest-numbered enabled engine gets the
-                                                          next descriptor
-descriptor sent and a credit returned in one cycle        cannot occur, since the engine returns no credit
-                                                          between ``in_free`` and the next descriptor
-``in_free`` and ``cfg_enable`` falling in one cycle       no ``in_free`` until ``cfg_enable``
-                                                          is high again
-descriptor arriving after ``cfg_enable`` fell             taken and decoded
-beats of several engines at one merge node                weighted round robin, the order is free
-chunks of several engines finishing together              the order at the egress is free
-``CTRL.STAGING`` written while chunks are in flight       each chunk keeps the mode of its descriptor, and a
-                                                          descriptor sent within the CTRL timing window
-                                                          of section 6.2 may carry either value
-``CTRL.ENGINE_EN[e]`` cleared with a chunk in engine e    the chunk completes and engine e takes no new one
-``CTRL.ENABLE`` cleared inside a packet                   ``s_axis_tready`` falls and the parser keeps its
-                                                          place until the bit is set again
-format error and staging overrun on one element           format error only
-abort beat after an earlier error                         the earlier status is kept
-packet end at the last byte of a chunk                    normal end, no abort
-========================================================= ==================================================
+8.1 Registers
+-------------
+
+``CTRL`` is written only through the register slave, so a write never meets a
+hardware update of ``CTRL``. ``STATUS``, ``ENGINE_STATUS`` and the four
+counters are updated only by the core logic, and a write to them changes
+nothing. The counters have no clear other than core reset. ``ERROR`` is the
+only register that both a write and the core logic change.
+
+A write of 1 to an ``ERROR`` bit, with ``s_axil_wstrb[0]`` high, clears the bit
+at one ``core_clk`` edge, the clear edge, which comes one ``core_clk`` cycle
+after the edge at which ``s_axil_bvalid`` rises. An error recorded at the
+clear edge leaves its bit set, and one recorded at an earlier edge is
+cleared. The recording delays of section 6.2 are bounds, so a testbench that
+predicts from the ports must accept either value of a bit whose error can be
+recorded at the clear edge.
+
+The outcomes at the register slave are given in the following table.
+
+================================================== ===============================================
+requests                                           outcome
+================================================== ===============================================
+write and read both pending in one cycle           write first, and the read is taken after the
+                                                   write's response handshake
+``awvalid`` without ``wvalid``, and ``arvalid``    read first, because a write is pending only
+                                                   when both are high
+write to a counter, ``STATUS`` or                  write ignored with OKAY, and the hardware
+``ENGINE_STATUS`` at a hardware update             update takes place
+``ERROR`` write of 1 and an error recorded at      the bit stays set
+the clear edge
+``ERROR`` write of 1 and an error near it in time  the bit is set or clear, either is allowed
+``ERROR`` write of 0 to a bit, or with             the bit keeps its value
+``wstrb[0]`` low
+parse error and an error last beat recorded at     ``ERRORS`` adds 2, and both ``ERROR`` bits are
+one edge                                           set
+counter event and core reset at one edge           reset wins, and the counter is 0 with the
+                                                   event not counted
+counter event and a read in one cycle              the read returns the value before or after
+                                                   the event
+================================================== ===============================================
+
+Only one beat leaves the egress in a cycle, so ``CHUNKS``, ``BYTES_OUT``,
+``ERRORS`` and ``ENGINE_STATUS`` never take two egress events at one edge.
+``BYTES_IN`` and ``BYTES_OUT`` are separate counters, and an ingress and an
+egress beat in one cycle are both counted.
+
+8.2 Chunk distribution
+----------------------
+
+The outcomes at the parser and the distribution bus are given in the
+following table.
+
+================================================== ===============================================
+requests                                           outcome
+================================================== ===============================================
+two or more engines free at once                   the lowest-numbered engine whose free flag and
+                                                   enable are set gets the next descriptor
+``in_free`` of an engine and a descriptor to it    cannot occur, because the engine gives one
+                                                   ``in_free`` for each idle period
+descriptor sent and a credit returned in one       cannot occur, because the engine returns no
+cycle                                              credit between ``in_free`` and the next
+                                                   descriptor (a credit that arrives in the
+                                                   descriptor cycle is discarded)
+``in_free`` and ``cfg_enable`` falling in one      no ``in_free`` until ``cfg_enable`` is high
+cycle                                              again
+descriptor arriving after ``cfg_enable`` fell      taken and decoded
+``CTRL.ENGINE_EN[e]`` cleared with a chunk in      the chunk completes and engine e takes no new
+engine e                                           one
+``CTRL.STAGING`` written while chunks are in       each chunk keeps the mode of its descriptor,
+flight                                             and a descriptor sent within the ``CTRL``
+                                                   timing window of section 6.2 may carry either
+                                                   value
+``CTRL.ENABLE`` cleared inside a packet            ``s_axis_tready`` falls and the parser keeps
+                                                   its place until the bit is set again
+================================================== ===============================================
+
+8.3 Egress merge
+----------------
+
+The merge node of column c takes one beat a cycle from one of three inputs:
+the west input, which carries the beats of the engines in columns 0 to c - 1
+from the node to its west, engine c, and engine c + 4. The node of column 0
+has no west input. A turn passes from the west input to engine c, then to
+engine c + 4, then back to the west input. The west input keeps the turn for
+up to 2c consecutive grants, and each engine for one. At every grant the node
+takes the input that holds the turn if it has a beat, or else the next input
+in the order of the turn that has one. A grant is made only when the node's
+two-entry queue will have room for the beat. An engine is not considered in
+the cycle in which its beat is taken, because the ready to it is registered
+and its next beat is not yet at its port. After core reset the turn is at the
+west input, or at engine c in column 0.
+
+The node knows nothing of chunks, so the last beat of a chunk is merged like
+any other beat. The outcomes are given in the following table.
+
+================================================== ===============================================
+requests                                           outcome
+================================================== ===============================================
+engines c and c + 4 offering beats in one cycle,   the engine that holds the turn, or else the
+last beats of their chunks included                one that comes first after it, goes first, and
+                                                   the other waits
+the same, with no earlier traffic since core       engine c goes first
+reset and no beat from the west
+a west beat and an engine beat in one cycle        the input that holds the turn, or else the one
+                                                   that comes first after it, goes first
+all three inputs waiting                           in every 2c + 2 grants the west input gets 2c
+                                                   and each engine one, so each of the eight
+                                                   engines gets one egress beat in eight
+any input waiting                                  served after at most 2c + 1 grants to the
+                                                   other inputs of its node
+chunks of several engines ending together          the order of their beats at the egress is free
+================================================== ===============================================
+
+The turn depends on all earlier traffic, so the order between engines at the
+egress is free, and a testbench must not predict it.
+
+8.4 Engine window banks
+-----------------------
+
+Each window bank serves one access a cycle. A staging write takes the four
+banks of one bank group (banks 4g to 4g + 3) for one beat, a read-back takes
+the banks of two consecutive lines, a copy read the banks of its one or two
+source lines, and an output write the bank of one line. The requests are
+served in that order of priority. A request that loses waits for a later
+cycle in full, and no data passes from a write to a read in the same cycle.
+
+A copy slice that is not waiting for a line slot holds the banks of its
+source line and of the next line against output writes, whether or not it
+reads them from the window and whether or not it is taken in that cycle.
+Each bank has one line slot (line i in slot i mod 16), and every bank that no
+other request takes or holds writes the line waiting in its slot, so up to 16
+output writes can take place in one cycle.
+
+The outcomes are given in the following table.
+
+================================================== ===============================================
+requests                                           outcome
+================================================== ===============================================
+staging write and a read-back of a line in the     the write goes ahead, and the read-back waits
+same bank group, in one cycle                      for a cycle without a conflict
+staging write and a copy read of a line in the     the write goes ahead, and the copy slice waits
+same bank group, in one cycle                      for a cycle without a conflict
+read-back and a copy slice in one cycle            the read-back goes ahead and the copy slice
+                                                   waits, whatever their banks and even when the
+                                                   copy reads nothing from the window, because
+                                                   both use the two-line select. When a staging
+                                                   write holds the read-back, the copy slice is
+                                                   served as if there were no read-back
+output write and any other request or hold on its  the write waits in its line slot
+bank
+copy read of a line whose write still waits, or    the bytes come from the line slot or the line
+of a line at or past the one being assembled       assembly, never from the window
+================================================== ===============================================
+
+A read-back is requested only for lines whose beat was written in an earlier
+cycle, so it returns the staged bytes. A copy reads only bytes already
+produced, which lie in the output region below the staged bytes still to be
+parsed (section 7.4), so a copy and a staging write never address one line.
+Every read therefore returns the bytes last written to its line, and the
+arbitration changes only the timing at the ``out_`` port and of
+``in_credit``, never the data. A chunk that stages nothing (staging enable
+clear, or P <= 1,024) makes no staging writes or read-backs.
+
+8.5 Errors that meet
+--------------------
+
+The outcomes when errors or the end of a packet meet are given in the
+following table.
+
+================================================== ===============================================
+case                                               outcome
+================================================== ===============================================
+format error and staging overrun on one element    format error only
+abort beat after an earlier error                  the earlier status is kept
+packet end at the last byte of a chunk             normal end, no abort
+================================================== ===============================================
+
 
 9 Resets
 ========

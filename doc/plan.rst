@@ -95,11 +95,13 @@ Literals longer than the parse window pass at ``PARSE_WIDTH`` bytes a cycle
 under a counter outside the carry loop, and an uncompressed chunk is one
 literal. For a copy offset d below 16, output byte i takes source byte
 i mod d with the phase carried between slices, so run-length copies run at
-full rate. About six output lines are held in flops until the window can
-take them, and source bytes between issue and the window are forwarded from
-these lines and from the merge stage's output. Only a slice issued in the
-previous cycle can then hold up a copy, at any offset of 16 or more. The
-packer takes its bytes from the output line assembly, never from the window.
+full rate. Completed output lines are held in 16 line slots of flops, one
+for each bank (line i in slot i mod 16), until the window has taken them and
+the packer has moved them into a beat. Source bytes between issue and the
+window are forwarded from these slots and from the merge stage's output.
+Only a slice issued in the previous cycle can then hold up a copy, at any
+offset of 16 or more. The packer takes its bytes from the output line
+assembly, never from the window.
 
 Each slice from issue to the window carries at most one copy piece, so an
 engine issues about one copy a cycle at any width. The last slice of a chunk
@@ -155,9 +157,26 @@ The window is 16 banks of ``fakeram_256x128``, one 16-byte line a word. Line i
 is in bank i mod 16 at word i / 16, so 4,096 lines hold 64 KiB and any four
 consecutive lines lie in four different banks. Each bank has one read or
 write port and no byte mask, so output lines are assembled whole in flops
-before they are written. In one cycle the banks serve up to 4 staging writes
-(one beat), 2 parse read-back lines, 2 copy read lines and up to 2 output
-writes.
+before they are written.
+
+In one cycle the banks serve one staging beat (4 lines in one bank group),
+and either a parse read-back of 2 lines or the reads of one copy slice (1 or
+2 lines). A copy slice is never taken in a cycle in which a read-back is
+taken, whatever their banks, because the two share the two-line select.
+Output writes take every bank that is left, each bank writing the line that
+waits in its own slot (section 3.1), so up to 16 lines can be written in one
+cycle. A copy slice that is not waiting for a line slot holds the banks of
+its source line and of the next line against output writes, whether it reads
+them or not. The outcome of every meeting is given in section 8.4 of the
+interface specification.
+
+A read-back brings 32 staged bytes, and the parser takes at most
+``PARSE_WIDTH`` input bytes a cycle. At the width of 8, read-backs therefore
+take at most one cycle in four, on average, while staged input is parsed.
+No copy slice is taken in those cycles, so an engine issues fewer than one
+copy a cycle on staged input. The workload run of section 6.1 stages every
+one of its chunks, and its figure of 4.171 bytes a cycle per offset (33.4
+bytes a cycle, against the 28 that the target needs) includes these waits.
 
 Staging writes have the highest priority, so every arriving beat goes into
 the window at once, the input buffer holds only two beats, and the credit that
@@ -343,11 +362,16 @@ leaves a pin channel of 15.626 um west of each.
 
 The top die follows from the engine. Four engines and three channels of
 11.664 um (27 steps of the 0.432 um placement grid, the widest under 12 um)
-make a row of 1,078.704 um, and with a margin of about 20 um at each end the
-die is 1,118.880 um wide. At 5:3 its height is 671.220 um. The two engine rows
-take 521.640 um of it and the margins about 40 um, so the spine between the
-rows is 109.6 um high. That is more than the planned 100 um because the width
-sets the height.
+make a row of 4 x 260.928 + 3 x 11.664 = 1,078.704 um. With a margin of 20 um
+at each end that is 1,118.704 um, and rounded to the placement grid the die
+is 1,118.880 um wide. At 5:3 the height is 671.328 um, rounded to whole pairs
+of rows (0.540 um) 671.220 um. The two engine rows take 2 x 260.820 =
+521.640 um of it and the margins at the north and south edges 2 x 19.980 um
+(37 pairs of rows each), so the spine between the rows is 109.620 um high.
+That is more than the planned 100 um because the width sets the height. The
+rows are centred with 19.872 um at the west end and 20.304 um at the east
+end, and the middle channel, between engines 1 and 2, is centred at
+x = 559.224 um.
 
 6.2.1 RTL freeze
 ~~~~~~~~~~~~~~~~
@@ -385,9 +409,14 @@ distribution bus, the 598 bits of the merge path, and the credit, free,
 status, enable and reset lines. The 109.6 um spine has 2,283 tracks on M4
 (0.048 um) and 1,712 on M6 (0.064 um), 3,995 in all, so the spine signals
 take under a third of them. The 579 ingress and 601 egress pins stand on the
-west and east edges within the spine at 0.176 um, alternating between M4 and
-M6. The 239 register, clock, reset and scan pins are on the south edge at the
-middle channel.
+west and east edges within the spine, alternating between M4 and M6. The
+larger group sets their pitch, the spine height less 2 um at each end over
+601 pins, (109.620 - 4) / 601 = 0.176 um, which puts each layer's pins
+0.352 um apart, above 7 tracks of M4 and 5 of M6. The 239 register, clock,
+reset and scan pins are on the south edge, centred on the middle channel,
+alternating between M5 and M3 at 0.096 um, so each layer's pins stand
+0.192 um apart (every fourth M5 track) and the group takes 22.944 um of
+edge.
 
 6.4 Port budgets
 ----------------
@@ -395,16 +424,19 @@ middle channel.
 The top port budgets are the specification's limits. Each window in the
 following table is the period less the external delay and the setup
 uncertainty, and for an input path also less the capturing flop's setup time
-(about 26 ps at the slow corner, from the kit's Liberty).
+(about 26 ps at the slow corner, from the kit's Liberty). The external
+delays count from the mean clock arrival at the top's registers, so each
+window runs between the port and a register clocked at that arrival.
 
 =================================== ========== ========== ===========================
 path                                period     external   window inside the cluster
 =================================== ========== ========== ===========================
-ingress inputs to the ingress flops 937.5 ps   420 ps     937.5 - 420 - 28 = 489.5 ps
-ingress stage to ``s_axis_tready``  937.5 ps   420 ps     489.5 ps
+ingress inputs to the ingress flops 937.5 ps   420 ps     937.5 - 420 - 28 - 26 = 463.5 ps
+ingress stage to ``s_axis_tready``  937.5 ps   420 ps     937.5 - 420 - 28 = 489.5 ps
 ``m_axis_tready`` to queue flops    937.5 ps   609 ps     937.5 - 609 - 28 - 26 = 274 ps
 queue flops to egress outputs       937.5 ps   609 ps     937.5 - 609 - 28 = 300 ps
-AXI4-Lite inputs and outputs        1,875 ps   750 ps     1,875 - 750 - 56 = 1,069 ps
+AXI4-Lite inputs to their flops     1,875 ps   750 ps     1,875 - 750 - 56 - 26 = 1,043 ps
+AXI4-Lite flops to their outputs    1,875 ps   750 ps     1,875 - 750 - 56 = 1,069 ps
 ``core_rst_n`` to its first flops   937.5 ps   234.4 ps   937.5 - 234.4 - 28 - 26
                                                           = 649.1 ps
 ``csr_rst_n`` to its first flops    1,875 ps   937.5 ps   1,875 - 937.5 - 56 - 26
@@ -450,6 +482,48 @@ RC correlation          per level, mean path-delay error of global-route estimat
 utilization             52% in the engine
 ======================= ========================================================================
 
+6.6 Stage margins
+-----------------
+
+Each stage of the flow repairs setup to its own margin above the 0 ps of
+sign-off, 70 ps after placement, 45 ps after the clock tree and 20 ps after
+global routing. A margin covers what the timing of that stage cannot yet
+see, and the margins fall as the estimates are replaced step by step. The
+allowance for each later step is given in the following table.
+
+============================= =============================================== =========
+step still to come            what the earlier timing does not see            allowance
+============================= =============================================== =========
+clock tree                    the clocks are ideal, so neither the skew of    25 ps
+                              the built tree (up to 30 ps at each level) nor
+                              the 5% OCV derate on the clock branches that a
+                              path's two registers do not share is seen
+global routing                placement wires are Steiner estimates with the  25 ps
+                              mean RC of M2 to M5, without detours round the
+                              macro channels or layer assignment
+detailed routing and          the global routes' estimated RC against the     20 ps
+sign-off extraction           extracted wires
+============================= =============================================== =========
+
+A margin is the sum of the allowances still to come, so it is
+25 + 25 + 20 = 70 ps after placement, 25 + 20 = 45 ps after the clock tree,
+20 ps after global routing and 0 ps at sign-off. The last allowance is set
+against the top's worst endpoint, ``m_axis_tready`` into the egress queue,
+whose window is 274 ps (section 6.4). There 20 ps is an error of 7.3% of
+the path, inside the 8% that the RC correlation target allows for 95% of
+the worst paths. The split of the first 50 ps between the tree and global
+routing is an estimate and was not measured step by step.
+
+The margins are checked as the specification states them. The 1,000 worst
+endpoints of each stage are timed again at sign-off, and 95% of them must
+land no worse than their stage slack less the margin. Run 16 of the run log
+found 99.6%, 99.2% and 100.0% in the engine and 99.3%, 100.0% and 98.6% at
+the top, after placement, the clock tree and global routing. The OCV derate
+on the port paths, which count from the mean register arrival, grows with
+the top's insertion delay. With the LVT clock tree of run 08, about 800 ps
+deep, the top landed only 82.6% after placement and 49.8% after global
+routing.
+
 7 Verification
 ==============
 
@@ -465,3 +539,112 @@ a sustained stream of data-lake pages with the egress always ready, prints
 power. The findings of the design review and the test or run that covers each
 are kept in the Rhinoceros-DCMP Design Review Record, and the runs with their
 figures in the Rhinoceros-DCMP Run Log.
+
+8 Flow hand-off
+===============
+
+8.1 Technology set-up
+---------------------
+
+The flow library is handed over with the technology set-up that it reads.
+The set-up is not kept in the repository. It is written at build time by
+``flow/tech/make_tech.tcl`` from the installed kit into ``build/tech/``, and
+it only restricts the kit. Every cell that it names is a kit cell, and the
+kit's Liberty, LEF and GDS are referenced or copied unchanged. A pattern that
+matches no kit cell, a missing kit file or a table of the extraction rules
+that cannot be read stops the generator. The same files serve both levels.
+The files that restrict the kit are given in the following table.
+
+====================== ========================================== ===================================
+file                   content                                    read by
+====================== ========================================== ===================================
+``dont_use.txt``       17 patterns of cells that no step may use  every layout stage
+``dont_use_synth.txt`` the same 17, and the scan flops and every  synthesis
+                       SLVT cell
+``cts_cells.txt``      SLVT buffers ``BUFx5``, ``BUFx6f``,        the clock tree
+                       ``BUFx8``, ``BUFx10`` and inverters
+                       ``INVx3`` to ``INVx6``
+``hold_cells.txt``     the kit's delay cells ``HB1xp67`` to       hold repair
+                       ``HB4xp67``, RVT
+``layer_rc.tcl``       resistance and capacitance per um of each  synthesis, every layout stage, and
+                       layer, via resistance, and the layers that the estimate side of the RC
+                       stand for wires before routing             correlation
+====================== ========================================== ===================================
+
+The other files list the kit's Liberty of each corner with the SRAM view
+(``lib_slow.txt``, ``lib_typical.txt``, ``lib_fast.txt``), its LEF and GDS
+(``lef.txt``, ``gds.txt``) and the threshold flavours (``vt.txt``), and
+``tech.mk`` gives the same lists to make.
+
+The don't-use list takes out cells that the design must not contain. They
+are the flop without a scan twin (``DFFHQx4``), falling-edge flops and scan
+flops, the flop with asynchronous set and reset, latches (the scan lockup
+latches are placed by name), clock gates other than the ``ICGx1`` that the
+wrapper names, cells of drive below 0.5 (``xp33``, ``xp25`` and ``xp2``),
+whose edges are slow at the slow corner, and the ``x1p5`` two-input cells
+that the kit's platform settings bar for routing congestion. Synthesis also
+leaves out the scan flops, which replace the flops one for one after the
+floorplan, and every SLVT cell, so that only timing repair adds SLVT cells
+and their share stays under 32%.
+
+The clock tree cells are the middle third of the kit's drive strengths of
+each kind, among the SLVT buffers and inverters that are not on the
+don't-use list. SLVT is taken because the OCV derate on the top's insertion
+delay closes the window of ``m_axis_tready`` (run 11 of the run log).
+
+Hold repair uses the kit's delay cells in the slowest flavour that is read,
+which gives the most delay for each cell. They serve hold repair alone,
+every other repair uses the other buffers, and a delay cell of another
+flavour is barred from both.
+
+8.2 Per-layer RC
+----------------
+
+``layer_rc.tcl`` gives the resistance and capacitance that synthesis,
+placement, the clock tree and global routing use to estimate wires. It is
+derived from the kit's extraction rules, the same rules that the sign-off
+extraction reads, at the width and track spacing that the router uses on
+each layer. The width is the technology LEF's ``WIDTH`` and the spacing its
+``PITCH`` less ``WIDTH``. The resistance is the rules' ``RESOVER 0`` figure,
+which holds one resistance for each layer at its minimum width. The
+capacitance is that of a wire between the layers below and above it
+(``OVER n-1 UNDER n+1``, and ``UNDER 2`` for M1), with a neighbour on one side
+at the track spacing and the other track free. It is the coupling to the
+neighbour plus the mean of the wire's ground capacitance at the track
+spacing and at the rules' widest spacing, where no neighbour is seen.
+Spacings between two rows of a table are interpolated linearly. The rules
+give picofarad per um, and the table is written in femtofarad per um.
+
+The generated values are given in the following table, in femtofarad per um
+for capacitance and kilohm per um for resistance.
+
+===== ======== ======== ========= ======== ============ ============ =============
+layer width    spacing  coupling  ground   ground alone capacitance  resistance
+===== ======== ======== ========= ======== ============ ============ =============
+M1    0.018 um 0.018 um 0.0879    0.0330   0.0606       0.13472      0.031287
+M2    0.018 um 0.018 um 0.0813    0.0332   0.0683       0.13202      0.0297125
+M3    0.018 um 0.018 um 0.0813    0.0392   0.0676       0.13467      0.031287
+M4    0.024 um 0.024 um 0.0929    0.0384   0.0788       0.15154      0.0180365
+M5    0.024 um 0.024 um 0.0953    0.0360   0.0760       0.15135      0.0189934
+M6    0.032 um 0.032 um 0.0905    0.0355   0.0716       0.14405      0.0118795
+M7    0.032 um 0.032 um 0.1051    0.0281   0.0758       0.15703      0.0125095
+===== ======== ======== ========= ======== ============ ============ =============
+
+M8 and M9 carry power only and get a resistance alone (0.00844656 and
+0.00889465 kilohm per um). The via resistances keep the platform's values.
+Before routing, signal wires take the mean of M2 to M5 and clock wires that
+of M4 and M5, and from the clock tree on each level's clock wires are
+estimated on its own clock layer (M5 in the engine, M7 at the top).
+
+The table replaced the platform's estimation table, whose capacitance stood
+about 15% above the sign-off extraction on the layouts of run 18. Its
+correlation against the sign-off extraction has not been recorded yet.
+
+8.3 Hand-off
+------------
+
+The flow library (``flow/``) is handed over with the set-up generator, the
+stage margins of section 6.6, and the correlation and margin records of the
+run log (runs 08, 16 and 18), together with both levels' databases and GDS.
+The views, and where make writes them, are given in section 10 of the
+Rhinoceros-DCMP Cluster Integration Notes.
