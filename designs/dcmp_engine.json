@@ -59,7 +59,8 @@
       "+test=staging +cases=r2_bound,r2_overrun_staging_on,r2_overrun_staging_off",
       "+test=errors +cases=errors_format,errors_truncated",
       "+test=backpressure +cases=workload",
-      "+test=reset"
+      "+test=reset",
+      "+test=cycles"
     ]
   },
   "spec": "doc/interface.rst",

@@ -525,6 +525,74 @@ Later slices of a longer copy follow at one slice a cycle. The engine bench's
 run ``test=copy_latency`` prints the largest latency over copies of 4 bytes and
 of ``PARSE_WIDTH`` bytes, at source offsets inside one window line and across
 two, as ``FIGURE copy_latency_cycles N``.
+7.6 Cycle counts
+----------------
+
+The engine fixes the number of cycles between several of its port events.
+These counts are exact, so a testbench can check them cycle by cycle. They
+are given for ``PARSE_WIDTH`` 8 and hold under these conditions:
+
+* no other chunk is in the engine, and ``cfg_enable`` is high,
+* ``out_ready`` is high throughout,
+* every data beat is at the ``in_`` pins in the cycle after the ``in_credit``
+  pulse that allows it.
+
+A count is the difference between the cycle numbers of two port events,
+counted as in section 7.5. A beat's event is its handshake on ``out_``, and
+a pulse's event is the cycle in which it is high. The counts are given in
+the following table.
+
+================================================ ========================================== ==========================
+from                                             to                                         cycles
+================================================ ========================================== ==========================
+descriptor at the ``in_`` pins                   ``sts_busy`` high                          2
+descriptor at the ``in_`` pins                   first ``in_credit`` pulse                  5
+descriptor at the ``in_`` pins, staging enable   ``in_credit`` pulse k of the chunk         5 + k, for k = 0 to
+set, P <= 66,560                                                                            B - 1
+handshake of the chunk's last beat               ``sts_busy`` low                           2
+handshake of the chunk's last beat               ``in_free`` pulse                          3
+first data beat at the ``in_`` pins, chunk of    beat j of the chunk on ``out_``            D + ceil(q / 8), and at
+one literal                                                                                 least one cycle after
+                                                                                            beat j - 1
+data beat that completes a copy tag              first byte of the copy on ``out_``         10
+data beat that completes a copy tag              last byte of a 64-byte copy on ``out_``    17
+data beat that completes a failing copy tag      status beat on ``out_``                    10, or 11 for offset 0
+                                                                                            behind literal bytes
+================================================ ========================================== ==========================
+
+A chunk of one literal is an uncompressed chunk, or a compressed chunk whose
+only element is a literal. For its beat j, q is the payload offset just past
+the input byte that gives the beat's last output byte, that is
+q = h + min(64 * (j + 1), n), where n is the chunk's output length and h is
+the number of payload bytes ahead of the literal data (0 for an uncompressed
+chunk, the preamble and the tag for a compressed one). D is 9. D is 15 when
+the chunk has staged bytes, that is with its staging enable set and P above
+1,024, because those bytes are read back from the window first.
+
+A literal is parsed at ``PARSE_WIDTH`` payload bytes a cycle, one parse
+window a cycle. The full beats of a long literal therefore leave exactly
+64 / ``PARSE_WIDTH`` cycles apart (8 cycles), with or without staging.
+
+The copy rows hold under the conditions of section 7.5. The 64-byte copy
+starts at a source offset of 64 and follows a literal, so that its tag
+opens a data beat. Its later slices follow at one a cycle, 64 / 8 - 1 = 7
+cycles after the first.
+
+A parse window is the ``PARSE_WIDTH`` payload bytes from a multiple of
+``PARSE_WIDTH``. Within one window, a copy takes output lanes in the slice of
+the literal bytes before it only when its offset is above their number.
+Otherwise the copy starts with the next slice, one cycle later. A copy of
+offset 0 after literal bytes in its window is therefore found to fail one
+cycle later than a copy whose offset is past the bytes produced. The status
+row holds when the status goes on the partial beat that holds the bytes
+before the copy, so that no full beat waits ahead of it.
+
+The engine's share of the turnaround between back-to-back chunks follows
+from these rows. With a parser that sends each descriptor in the cycle after
+``in_free``, the first beat of a chunk of one literal leaves
+3 + 1 + 5 + 1 + D + ceil(q / 8) cycles after the last beat of the chunk before.
+For a 64-byte uncompressed chunk this is 27 cycles.
+
 
 8 Requests that meet on one resource
 ====================================

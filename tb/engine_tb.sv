@@ -20,6 +20,15 @@ module engine_tb;
 
   localparam int CASE_LINES = 65536;
 
+  // Exact cycle counts of an idle engine at PARSE_WIDTH 8
+  localparam int CREDIT_DELAY  = 5;
+  localparam int BUSY_DELAY    = 2;
+  localparam int FREE_DELAY    = 3;
+  localparam int LITERAL_DELAY = 9;
+  localparam int STAGED_DELAY  = 15;
+  localparam int STATUS_DELAY  = 10;
+  localparam int COPY_DELAY    = 10;
+
   // ------------------------------------------------------------------------
   // Clock and ports
   // ------------------------------------------------------------------------
@@ -133,6 +142,15 @@ module engine_tb;
   // Beat cycles of the chunk being timed
   longint        beat_cycles[$];
 
+  // Port events of the chunks being timed
+  longint        descriptor_cycles[$];
+  longint        data_cycles[$];
+  longint        credit_cycles[$];
+  longint        free_cycles[$];
+  longint        busy_rise_cycles[$];
+  longint        busy_fall_cycles[$];
+  logic          busy_seen = 1'b0;
+
   // ------------------------------------------------------------------------
   // Failure and watchdog
   // ------------------------------------------------------------------------
@@ -197,6 +215,7 @@ module engine_tb;
             chunk_open = 1'b1;
             chunk_open_cycle = cycle;
             descriptors_sent++;
+            descriptor_cycles.push_back(cycle);
           end
         end
         else if (credits > 0 && cycle - feed_last_cycle >= feed_spacing) begin
@@ -207,6 +226,7 @@ module engine_tb;
           in_data = item.beat[511:0];
           credits--;
           chunk_beats_sent++;
+          data_cycles.push_back(cycle);
           if (chunk_beats_sent > chunk_data_beats) begin
             fail("bench sent more beats than the chunk has");
           end
@@ -233,6 +253,7 @@ module engine_tb;
         end
         free_flag = 1'b1;
         expect_free = 1'b0;
+        free_cycles.push_back(cycle);
       end
 
       if (in_credit) begin
@@ -244,6 +265,7 @@ module engine_tb;
         end
         credits++;
         chunk_credits++;
+        credit_cycles.push_back(cycle);
         if (chunk_credits > chunk_data_beats) begin
           fail($sformatf("in_credit: %0d credits for a chunk of %0d data beats", chunk_credits, chunk_data_beats));
         end
@@ -327,6 +349,10 @@ module engine_tb;
         end
       end
 
+      if (sts_busy && !busy_seen) busy_rise_cycles.push_back(cycle);
+      if (!sts_busy && busy_seen) busy_fall_cycles.push_back(cycle);
+      busy_seen = sts_busy;
+
       stalled = out_valid && !out_ready;
       stalled_data = out_data;
       stalled_keep = out_keep;
@@ -342,6 +368,7 @@ module engine_tb;
     end
     else begin
       stalled = 1'b0;
+      busy_seen = 1'b0;
     end
   end
 
@@ -666,10 +693,16 @@ module engine_tb;
         $display("copy of %0d bytes at offset %0d (%0d-byte offset field), staging %0d: first byte after %0d cycles, last byte after %0d",
                  lengths[index], offsets[index], kinds[index], staging, first_cycles, last_cycles);
         if (staging == 0 && first_cycles > worst) worst = first_cycles;
+        check_count($sformatf("copy of %0d bytes at offset %0d, staging %0d: first byte", lengths[index], offsets[index], staging),
+                    first_cycles, COPY_DELAY);
       end
       time_copy(64, 64, 2, staging, first_cycles, last_cycles);
       $display("copy of 64 bytes at offset 64, staging %0d: first byte after %0d cycles, last byte after %0d cycles",
                staging, first_cycles, last_cycles);
+
+      // One slice a cycle after the first
+      check_count($sformatf("copy of 64 bytes at offset 64, staging %0d: first byte", staging), first_cycles, COPY_DELAY);
+      check_count($sformatf("copy of 64 bytes at offset 64, staging %0d: last byte", staging), last_cycles, COPY_DELAY + 64 / PARSE_WIDTH - 1);
     end
 
     // The bound holds with staging clear; staging on is printed only
@@ -678,6 +711,233 @@ module engine_tb;
       fail($sformatf("copy latency of %0d cycles is above the bound of 13", worst));
     end
     run_cases();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Cycle counts
+  // ------------------------------------------------------------------------
+
+  function automatic int windows(int bytes);
+    return (bytes + PARSE_WIDTH - 1) / PARSE_WIDTH;
+  endfunction
+
+  task automatic check_count(string what, longint measured, longint expected);
+    if (measured != expected) begin
+      fail($sformatf("%s: %0d cycles, expected exactly %0d", what, measured, expected));
+    end
+  endtask
+
+  // First event at or after `start`, which must come exactly `expected`
+  // cycles after it
+  task automatic check_event(string what, longint events[$], longint start, int expected);
+    foreach (events[index]) begin
+      if (events[index] >= start) begin
+        check_count(what, events[index] - start, expected);
+        return;
+      end
+    end
+    fail($sformatf("%s: not seen, expected exactly %0d cycles after cycle %0d", what, expected, start));
+  endtask
+
+  task automatic clear_events();
+    descriptor_cycles.delete();
+    data_cycles.delete();
+    credit_cycles.delete();
+    free_cycles.delete();
+    busy_rise_cycles.delete();
+    busy_fall_cycles.delete();
+    beat_cycles.delete();
+  endtask
+
+  // Descriptor, credits, busy and free of one chunk, with its events
+  // counted from entry `index` of each log
+  task automatic check_handshakes(string what, snappy_chunk chunk, int index, int credit_index, longint last_beat);
+    longint descriptor;
+    int data_beats;
+    descriptor = descriptor_cycles[index];
+    data_beats = (chunk.payload.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+    if (credit_cycles.size() < credit_index + data_beats) begin
+      fail($sformatf("%s: %0d credits logged, expected %0d", what, credit_cycles.size(), credit_index + data_beats));
+    end
+    check_event({what, ": descriptor to sts_busy high"}, busy_rise_cycles, descriptor, BUSY_DELAY);
+    check_count({what, ": descriptor to first in_credit"}, credit_cycles[credit_index] - descriptor, CREDIT_DELAY);
+
+    // One credit a cycle for every beat of a staged chunk
+    if (chunk.staging) begin
+      for (int beat = 1; beat < data_beats; beat++) begin
+        check_count($sformatf("%s: descriptor to in_credit %0d", what, beat), credit_cycles[credit_index + beat] - descriptor, CREDIT_DELAY + beat);
+      end
+    end
+
+    check_event({what, ": last beat to sts_busy low"}, busy_fall_cycles, last_beat, BUSY_DELAY);
+    check_event({what, ": last beat to in_free"}, free_cycles, last_beat, FREE_DELAY);
+  endtask
+
+  // Beats of a chunk that is one literal, from its first data beat: the
+  // beat whose last byte comes from payload offset q - 1 leaves after the
+  // fixed delay plus one cycle for each parse window up to q, and never in
+  // the same cycle as the beat before it
+  task automatic check_literal_beats(string what, snappy_chunk chunk, int data_index, int beat_index, output longint last_beat);
+    int header;
+    int output_bytes;
+    int beat_count;
+    int delay;
+    longint expected;
+    header = chunk.payload.size() - chunk.produced.size();
+    output_bytes = chunk.produced.size();
+    beat_count = (output_bytes + BEAT_BYTES - 1) / BEAT_BYTES;
+    delay = (chunk.staging && chunk.payload.size() > TAIL_BYTES) ? STAGED_DELAY : LITERAL_DELAY;
+    if (beat_cycles.size() < beat_index + beat_count || data_cycles.size() <= data_index) begin
+      fail($sformatf("%s: %0d beats and %0d data beats logged, expected %0d and %0d", what,
+                     beat_cycles.size(), data_cycles.size(), beat_index + beat_count, data_index + 1));
+    end
+    expected = 0;
+    for (int beat = 0; beat < beat_count; beat++) begin
+      int end_byte;
+      longint measured;
+      end_byte = (BEAT_BYTES * (beat + 1) < output_bytes) ? BEAT_BYTES * (beat + 1) : output_bytes;
+      if (beat == 0 || delay + windows(header + end_byte) > expected) begin
+        expected = delay + windows(header + end_byte);
+      end
+      else begin
+        expected++;
+      end
+      measured = beat_cycles[beat_index + beat] - data_cycles[data_index];
+      check_count($sformatf("%s: first data beat to out_ beat %0d", what, beat), measured, expected);
+    end
+    last_beat = beat_cycles[beat_index + beat_count - 1];
+  endtask
+
+  function automatic snappy_chunk literal_chunk(logic [7:0] kind, int length, bit staging);
+    snappy_chunk chunk;
+    if (kind == TYPE_UNCOMPRESSED) begin
+      chunk = random_uncompressed(length);
+    end
+    else begin
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(length);
+      chunk.finish();
+    end
+    chunk.staging = staging;
+    return chunk;
+  endfunction
+
+  task automatic time_literal(string what, snappy_chunk chunk);
+    longint last_beat;
+    clear_events();
+    run_chunk(what, chunk);
+    check_literal_beats(what, chunk, 0, 0, last_beat);
+    check_handshakes(what, chunk, 0, 0, last_beat);
+  endtask
+
+  // Chunk ending at a failing copy after 124 + lead literal bytes, the copy
+  // tag at payload offset 128 + lead, so it opens the third data beat for
+  // lead 0 and follows lead literal bytes in its parse window otherwise
+  task automatic time_status(int lead, int offset, output longint status_cycles);
+    snappy_chunk chunk;
+    chunk = new(TYPE_COMPRESSED);
+    chunk.literal(124 + lead, 1);
+    chunk.copy(offset, 4, 2);
+    chunk.finish(-1, '{8'hC8, 8'h01});
+    chunk.mark_error(STATUS_FORMAT);
+    if (chunk.payload.size() != 131 + lead || chunk.result_length() != 124 + lead) begin
+      fail("status timing: bench chunk");
+    end
+    send_chunk(chunk, 1'b1);
+    while (feed.size() > 1) @(negedge core_clk);
+    repeat (200) @(negedge core_clk);
+    beat_cycles.delete();
+    hold_release = 1'b1;
+    wait_done("status timing");
+    if (beat_cycles.size() != 1) begin
+      fail($sformatf("status timing: %0d beats after the copy tag, expected the status beat alone", beat_cycles.size()));
+    end
+    status_cycles = beat_cycles[0] - hold_sent_cycle;
+    wait_idle("status timing");
+  endtask
+
+  task automatic test_cycles();
+    int lengths[13] = '{1, 7, 8, 9, 16, 20, 33, 60, 64, 65, 200, 1000, 4000};
+    snappy_chunk chunk;
+    snappy_chunk chunks[$];
+    longint last_beat;
+    longint status_cycles;
+
+    // Literal-only chunks alone, both types, staging clear and set
+    for (int staging = 0; staging < 2; staging++) begin
+      foreach (lengths[index]) begin
+        time_literal($sformatf("uncompressed %0d bytes, staging %0d", lengths[index], staging),
+                     literal_chunk(TYPE_UNCOMPRESSED, lengths[index], staging));
+        time_literal($sformatf("literal of %0d bytes, staging %0d", lengths[index], staging),
+                     literal_chunk(TYPE_COMPRESSED, lengths[index], staging));
+      end
+    end
+
+    // Staged chunks of 1 to 4 staged beats, each after a staged chunk, so
+    // that the read-back starts from every bank group
+    for (int beats = 1; beats <= 4; beats++) begin
+      for (int half = 0; half < 2; half++) begin
+        int length;
+        length = TAIL_BYTES + BEAT_BYTES * beats - 32 * half;
+        time_literal("staged chunk ahead", literal_chunk(TYPE_UNCOMPRESSED, 3000, 1'b1));
+        time_literal($sformatf("uncompressed %0d bytes after a staged chunk", length),
+                     literal_chunk(TYPE_UNCOMPRESSED, length, 1'b1));
+        time_literal("staged chunk ahead", literal_chunk(TYPE_UNCOMPRESSED, 3000, 1'b1));
+        time_literal($sformatf("literal of %0d bytes after a staged chunk", length - 4),
+                     literal_chunk(TYPE_COMPRESSED, length - 4, 1'b1));
+      end
+    end
+
+    // Back to back: the bench's parser answers every pulse one cycle later,
+    // so a chunk's first beat follows the last beat of the one before after
+    // the free, credit and literal delays and two answer cycles
+    for (int staging = 0; staging < 2; staging++) begin
+      int data_index;
+      int beat_index;
+      longint previous_last;
+      clear_events();
+      chunks.delete();
+      for (int index = 0; index < 4; index++) begin
+        chunk = literal_chunk(index[0] ? TYPE_UNCOMPRESSED : TYPE_COMPRESSED, 20 + 60 * index, staging);
+        chunks.push_back(chunk);
+        send_chunk(chunk);
+      end
+      wait_idle("back to back");
+      data_index = 0;
+      beat_index = 0;
+      foreach (chunks[index]) begin
+        string what;
+        int first_end;
+        what = $sformatf("back-to-back chunk %0d, staging %0d", index, staging);
+        first_end = chunks[index].payload.size() - chunks[index].produced.size();
+        first_end += (chunks[index].produced.size() < BEAT_BYTES) ? chunks[index].produced.size() : BEAT_BYTES;
+        check_literal_beats(what, chunks[index], data_index, beat_index, last_beat);
+        check_handshakes(what, chunks[index], index, data_index, last_beat);
+        if (index > 0) begin
+          $display("%s: first beat %0d cycles after the last beat of the chunk before", what, beat_cycles[beat_index] - previous_last);
+          check_count({what, ": last beat of the chunk before to the first beat"}, beat_cycles[beat_index] - previous_last,
+                      FREE_DELAY + 1 + CREDIT_DELAY + 1 + LITERAL_DELAY + windows(first_end));
+        end
+        previous_last = last_beat;
+        data_index += (chunks[index].payload.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+        beat_index += (chunks[index].produced.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+      end
+    end
+
+    // Status of a failing copy: offset past the output, or offset 0 behind
+    // literal bytes of its own parse window, which is found one cycle later
+    for (int lead = 0; lead < 4; lead++) begin
+      time_status(lead, 200, status_cycles);
+      $display("copy at offset 200 after %0d literal bytes in its window: status beat after %0d cycles", lead, status_cycles);
+      check_count($sformatf("status beat of a copy past the output after %0d literal bytes in its window", lead), status_cycles, STATUS_DELAY);
+      time_status(lead, 0, status_cycles);
+      $display("copy at offset 0 after %0d literal bytes in its window: status beat after %0d cycles", lead, status_cycles);
+      check_count($sformatf("status beat of a copy at offset 0 after %0d literal bytes in its window", lead), status_cycles,
+                  STATUS_DELAY + ((lead > 0) ? 1 : 0));
+    end
+
+    $display("cycle counts: credit %0d, busy %0d, free %0d, literal %0d, staged %0d, status %0d cycles",
+             CREDIT_DELAY, BUSY_DELAY, FREE_DELAY, LITERAL_DELAY, STAGED_DELAY, STATUS_DELAY);
   endtask
 
   task automatic test_corners();
@@ -846,9 +1106,46 @@ module engine_tb;
     return chunk;
   endfunction
 
+  // Copies that read the window while the rest of the chunk is still being
+  // staged, so that copy reads and read-backs meet staging writes in one
+  // bank group. The staging write goes ahead and the read waits: every byte
+  // is exact and the chunk still gets one credit a cycle.
+  task automatic staging_against_reads();
+    for (int run = 0; run < 3; run++) begin
+      snappy_chunk chunk;
+      longint descriptor;
+      int data_beats;
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(320 + 16 * run, 2);
+      for (int index = 0; index < 200; index++) begin
+        chunk.copy(300 + $urandom_range(chunk.produced.size() - 300, 0), 64 - run, 2);
+      end
+      chunk.literal(40000, 2);
+      chunk.staging = 1'b1;
+      chunk.finish();
+      chunk.apply_staging_rule();
+      if (chunk.result_status() != 3'b000) fail("staging against reads: bench chunk overruns by the staging rule");
+      data_beats = (chunk.payload.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+      clear_events();
+      run_chunk($sformatf("copy reads against staging writes, run %0d", run), chunk);
+      descriptor = descriptor_cycles[0];
+      if (credit_cycles.size() != data_beats) begin
+        fail($sformatf("copy reads against staging writes: %0d credits for %0d data beats", credit_cycles.size(), data_beats));
+      end
+      foreach (credit_cycles[beat]) begin
+        check_count($sformatf("copy reads against staging writes, run %0d: descriptor to in_credit %0d", run, beat),
+                    credit_cycles[beat] - descriptor, CREDIT_DELAY + beat);
+      end
+      $display("copy reads against staging writes, run %0d: %0d payload bytes, %0d output bytes in %0d cycles", run,
+               chunk.payload.size(), chunk.produced.size(), beat_cycles[beat_cycles.size() - 1] - descriptor);
+    end
+  endtask
+
   task automatic test_staging();
     snappy_chunk chunk;
     snappy_chunk other;
+
+    staging_against_reads();
 
     // Reference-encoder tails at the bound decode exactly with staging
     for (int run = 0; run < 2; run++) begin
@@ -1293,6 +1590,7 @@ module engine_tb;
       "errors":       test_errors();
       "backpressure": test_backpressure();
       "reset":        test_reset();
+      "cycles":       test_cycles();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
