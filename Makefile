@@ -20,9 +20,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 THREADS     := 4
 SIGNOFF     := signoff
 SIGNOFF_JOBS_dcmp_engine  ?= 5
-SIGNOFF_JOBS_dcmp_cluster ?= 9
+SIGNOFF_JOBS_dcmp_cluster ?= 10
 SIGNOFF_TIMING_JOBS       ?= 4
-SIGNOFF_MAKE_JOBS         ?= 4
+SIGNOFF_OPTIONS           ?=
 SIGNOFF_DIR               ?= $(BUILD)/signoff
 LEVELS      := dcmp_engine dcmp_cluster
 
@@ -223,7 +223,7 @@ define signoff_level
 
 # Whole sign-off, from the routed database and views
 signoff-$(1): views-$(1)
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1))
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_OPTIONS)
 
 # Timing alone, into a folder of its own: the project's measurements read
 # its extraction, netlist and figures. A timing miss is the whole run's to
@@ -251,15 +251,24 @@ $(eval $(call signoff_level,dcmp_cluster,$(SYNTH_DIR)/dcmp_cluster/synth.v))
 # The top is judged after its scripted change on the routed database
 signoff-dcmp_cluster: eco-cluster
 
-# Every level's whole run, and the project's own scripts beside them; a
-# failure of one does not stop the others, and any failure fails the target.
-# Jobs: the engine's run beside the top's layout, the top's run beside the
-# measurements (SIGNOFF_JOBS_* and SIGNOFF_TIMING_JOBS set each run's share).
-.PHONY: signoff signoff-all
+# Every level's whole run, and the project's own scripts; a failure of one
+# does not stop the others, and any failure fails the target. The engine's
+# run goes beside the top's layout, and the top's beside the measurements
+# but ahead of the flat session, so that no two whole runs and no whole run
+# and flat session share the memory. SIGNOFF_OPTIONS=--record renews the
+# figures of runs/signoff.csv.
+.PHONY: signoff
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_MAKE_JOBS) signoff-all
-
-signoff-all: $(foreach level,$(LEVELS),signoff-$(level)) xcheck-engine xcheck-cluster scan-shift measure
+	@status=0; \
+	$(MAKE) views-dcmp_engine || status=1; \
+	$(MAKE) signoff-dcmp_engine & engine=$$!; \
+	$(MAKE) -k -j 2 views-dcmp_cluster signoff-timing-dcmp_engine xcheck-engine xcheck-cluster scan-shift || status=1; \
+	wait $$engine || status=1; \
+	$(MAKE) signoff-dcmp_cluster & top=$$!; \
+	$(MAKE) -k measure-vt measure-skew measure-margins measure-rc || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) measure-flat || status=1; \
+	exit $$status
 
 # ======================================================================
 # Continuous integration

@@ -13,7 +13,9 @@ set site_name           asap7sc7p5t
 set row_height          0.270
 set site_width          0.054
 set core_margin         1.080
-set frozen_core         {}
+
+# Core fixed at RTL freeze, in place of the one derived from utilization
+set frozen_core         {258.768 258.660}
 
 # Widths are multiples of 0.432 um, a whole number of sites and of the
 # M3 and M5 track pitches, so that pins stay on the top's tracks.

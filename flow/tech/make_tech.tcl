@@ -247,19 +247,27 @@ foreach cell $hold_cells {
 # Resistance and capacitance per um of M1 to M9 are derived here from the
 # kit's extraction rules, the same rules that the sign-off extraction reads,
 # at the width and track spacing that the router uses on each layer (the
-# technology LEF's WIDTH, and PITCH less WIDTH):
-#   resistance   the rules' RESOVER 0 table, which holds one resistance per
-#                layer for the minimum width (kilohm per um);
+# technology LEF's WIDTH, and PITCH less WIDTH). The rules give picofarad
+# per um, written here in femtofarad per um, the Liberty unit.
+#   resistance   the rules' RESOVER 0 table, one value per layer at the
+#                minimum width (kilohm per um)
 #   capacitance  a wire between the layers below and above it (OVER n-1
-#                UNDER n+1; M1 UNDER 2), with a neighbour on one side at the
-#                track spacing and the other track free: the coupling to the
-#                neighbour plus the mean of the wire's ground capacitance at
-#                the track spacing and at the rules' widest spacing, where no
-#                neighbour is seen (picofarad per um in the rules, written in
-#                femtofarad per um, the Liberty unit).
+#                UNDER n+1; M1 UNDER 2), whose neighbouring tracks are each
+#                taken with the share below: its ground capacitance alone
+#                (at the rules' widest spacing), plus that share of the step
+#                to both neighbours at the track spacing (the coupling to
+#                each and the ground capacitance there)
 # Spacings between two rows of a table are interpolated linearly. Via
-# resistances keep the platform's values. The derivation and the table are
-# given in the specification, section on the flow hand-off.
+# resistances keep the platform's values.
+#
+# The share of taken tracks was fitted on the engine's routed layouts of
+# trial builds (run 20 of the run log), so that the global-route estimate
+# lies within 1% of the sign-off extraction there, and is measured on the
+# top. Before routing, neither detours nor neighbours are known, so the
+# pre-route wire takes both tracks as taken, on the mean of M2 to M5, and
+# the repair before routing keeps room for them.
+set routed_track_share 0.55
+set preroute_layers {M2 M3 M4 M5}
 set rc_tcl [file join $platform setRC.tcl]
 set rc_text [read_text $rc_tcl]
 set via_r   [dict create]
@@ -340,6 +348,7 @@ proc lef_layer_value {layer key} {
 
 set layer_r [dict create]
 set layer_c [dict create]
+set layer_c_dense [dict create]
 set rc_rows {}
 foreach number {1 2 3 4 5 6 7 8 9} {
     set layer M$number
@@ -362,17 +371,21 @@ foreach number {1 2 3 4 5 6 7 8 9} {
     set coupling [at_spacing $rows $spacing 1]
     set ground [at_spacing $rows $spacing 2]
     set ground_alone [lindex $rows end 2]
-    set c [expr {1000.0 * ($coupling + ($ground + $ground_alone) / 2.0)}]
-    if {$c <= 0} {
-        fail "$layer: derived capacitance $c is not positive"
+    set both_taken [expr {1000.0 * (2.0 * $coupling + $ground)}]
+    set alone [expr {1000.0 * $ground_alone}]
+    set c [expr {$alone + $routed_track_share * ($both_taken - $alone)}]
+    if {$c <= 0 || $both_taken <= $alone} {
+        fail "$layer: derived capacitance $c, or $both_taken with both tracks taken, is out of order"
     }
     dict set layer_c $layer [format %.5g $c]
+    dict set layer_c_dense $layer $both_taken
     lappend rc_rows [format "#   %-3s width %.3f  track spacing %.3f  coupling %.4f  ground %.4f  ground alone %.4f" \
         $layer $width $spacing [expr {1000.0 * $coupling}] [expr {1000.0 * $ground}] [expr {1000.0 * $ground_alone}]]
 }
 
 set rc "[header]\n"
-append rc "# Layers: resistance in kilohm per um, capacitance in femtofarad per um.\n"
+append rc "# Layers: resistance in kilohm per um, capacitance in femtofarad per um,\n"
+append rc "# with a share of $routed_track_share of the neighbouring tracks taken.\n"
 append rc "# Derivation per layer (femtofarad per um):\n"
 append rc "[join $rc_rows \n]\n"
 foreach layer [lsort -dictionary [dict keys $layer_r]] {
@@ -388,7 +401,13 @@ foreach via [lsort -dictionary [dict keys $via_r]] {
     append rc [format "set_layer_rc -via %-3s -resistance %s\n" $via [dict get $via_r $via]]
 }
 append rc "\n# Wires before routing\n"
-append rc "set_wire_rc -signal -layers {M2 M3 M4 M5}\n"
+set preroute_r 0.0
+set preroute_c 0.0
+foreach layer $preroute_layers {
+    set preroute_r [expr {$preroute_r + [dict get $layer_r $layer] / [llength $preroute_layers]}]
+    set preroute_c [expr {$preroute_c + [dict get $layer_c_dense $layer] / [llength $preroute_layers]}]
+}
+append rc [format "set_wire_rc -signal -resistance %.5g -capacitance %.5g\n" $preroute_r $preroute_c]
 append rc "set_wire_rc -clock -layers {M4 M5}\n"
 
 # ======================================================================
