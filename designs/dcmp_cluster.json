@@ -79,15 +79,17 @@
     "seconds": 36,
     "plusargs": [
       "+test=workload +cases=workload +repeat=3",
-      "+test=backpressure +cases=back_to_back,errors_truncated",
-      "+test=back_to_back +cases=back_to_back",
-      "+test=streams +cases=tag_kinds,empty_and_small",
-      "+test=errors +cases=errors_parse,errors_truncated,errors_format",
+      "+test=backpressure +cases=back_to_back,errors_truncated +gaps",
+      "+test=back_to_back +cases=back_to_back +gaps",
+      "+test=streams +cases=tag_kinds,empty_and_small +gaps",
+      "+test=errors +cases=errors_parse,errors_truncated,errors_format +gaps",
       "+test=registers",
-      "+test=staging_switch",
+      "+test=staging_switch +gaps",
       "+test=reset",
       "+test=engines",
-      "+test=single_engine"
+      "+test=single_engine",
+      "+test=workload +cases=workload +packets=2 +gaps",
+      "+test=meet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -307,6 +307,28 @@ read                                          returns the value that the registe
                                               and ``rvalid``
 ============================================= =============================================
 
+The last beat of a chunk that carries a status bit records its error at an
+exact edge. When its egress handshake is at the ``core_clk`` edge that ends
+cycle t, the error is recorded in ``ERROR.CHUNK`` at the edge that ends
+cycle t + 2. A write of 1 to ``ERROR.CHUNK`` clears the bit at the
+clear edge, which ends the first ``core_clk`` cycle in which
+``s_axil_bvalid`` is high, and an error recorded at that edge leaves the bit
+set. The outcome of such a write is therefore fixed by the handshake of the
+last beat, as the following table gives, where cycle B is the first
+``core_clk`` cycle in which ``s_axil_bvalid`` is high.
+
+=============================================== ===============================
+egress handshake of the last beat at the end of ``ERROR.CHUNK`` after the write
+=============================================== ===============================
+cycle B - 3 or earlier                          cleared
+cycle B - 2 or later                            set
+=============================================== ===============================
+
+The recording delay of 2 cycles is within the bound of 4 cycles that the
+register timing table gives for a beat accepted at the egress. Parse errors
+keep the bound of that table, because the cycle in which the parser reaches
+the offending byte is not seen at the ports.
+
 7 Engine
 ========
 
@@ -614,9 +636,10 @@ A write of 1 to an ``ERROR`` bit, with ``s_axil_wstrb[0]`` high, clears the bit
 at one ``core_clk`` edge, the clear edge, which comes one ``core_clk`` cycle
 after the edge at which ``s_axil_bvalid`` rises. An error recorded at the
 clear edge leaves its bit set, and one recorded at an earlier edge is
-cleared. The recording delays of section 6.2 are bounds, so a testbench that
-predicts from the ports must accept either value of a bit whose error can be
-recorded at the clear edge.
+cleared. Section 6.2 fixes the edge at which an error last beat is recorded
+in ``ERROR.CHUNK``. The delay of a parse error is a bound only, so a
+testbench that predicts from the ports must accept either value of
+``ERROR.PARSE`` when its error can be recorded at the clear edge.
 
 The outcomes at the register slave are given in the following table.
 
@@ -631,7 +654,10 @@ write to a counter, ``STATUS`` or                  write ignored with OKAY, and 
 ``ENGINE_STATUS`` at a hardware update             update takes place
 ``ERROR`` write of 1 and an error recorded at      the bit stays set
 the clear edge
-``ERROR`` write of 1 and an error near it in time  the bit is set or clear, either is allowed
+``ERROR.CHUNK`` write of 1 and an error last beat  fixed by the beat's handshake (section 6.2)
+near it in time
+``ERROR.PARSE`` write of 1 and a parse error near  the bit is set or clear, either is allowed
+it in time
 ``ERROR`` write of 0 to a bit, or with             the bit keeps its value
 ``wstrb[0]`` low
 parse error and an error last beat recorded at     ``ERRORS`` adds 2, and both ``ERROR`` bits are

@@ -161,6 +161,23 @@ module cluster_tb;
   bit            ingress_presenting = 1'b0;
   int            ingress_gap_percent = 0;
   bit            ingress_paused = 1'b0;
+  longint        ingress_hold_until = 0;
+
+  // Ingress gaps: blocks of random gaps alternate with blocks of swept ones
+  localparam int GAP_BLOCK_BEATS = 48;
+  localparam int SWEEP_PERIOD    = 8;
+  localparam int SWEEP_LENGTHS   = 3;
+  bit            ingress_gaps = 1'b0;
+  bit            gap_planned = 1'b0;
+  int            gap_left = 0;
+  bit            gap_sweep = 1'b0;
+  int            gap_block_left = GAP_BLOCK_BEATS;
+  int            sweep_phase = 0;
+  int            sweep_gaps = 0;
+  int            packet_beat = 0;
+  longint        gap_cycles = 0;
+  longint        gap_count = 0;
+  bit            sweep_phase_seen [SWEEP_PERIOD];
   longint        ingress_first_cycle = -1;
   longint        ingress_last_cycle = -1;
   longint        ingress_beats = 0;
@@ -170,6 +187,11 @@ module cluster_tb;
   int            ready_percent = 100;
   int            ready_stretch = 0;
   int            ready_pattern = 0;
+  longint        ready_release_cycle = -1;
+  localparam int READY_SPACING = 6;
+  bit            egress_recording = 1'b0;
+  int            egress_record_tid[$];
+  bit            egress_record_last[$];
   longint        egress_first_cycle = -1;
   longint        egress_last_cycle = -1;
   longint        egress_last_progress = 0;
@@ -235,6 +257,53 @@ module cluster_tb;
     return cycle >= core_reset_start + 3 && (core_reset_pin || cycle <= core_reset_end + 2);
   endfunction
 
+  // Random gaps are mostly short, and some long enough to let the engines'
+  // input run dry. Swept gaps fall before beat i of a packet when i modulo
+  // SWEEP_PERIOD equals the phase, which moves on after every second gap
+  // and at every packet end, and the lengths run 1 to SWEEP_LENGTHS, so
+  // each beat phase meets a gap of each length.
+  function automatic int plan_gap();
+    int length;
+    length = 0;
+    if (!ingress_gaps) return 0;
+    if (gap_block_left == 0) begin
+      gap_sweep = !gap_sweep;
+      gap_block_left = GAP_BLOCK_BEATS;
+    end
+    gap_block_left--;
+    if (gap_sweep) begin
+      if (packet_beat % SWEEP_PERIOD == sweep_phase) begin
+        length = 1 + sweep_gaps % SWEEP_LENGTHS;
+        sweep_phase_seen[sweep_phase] = 1'b1;
+        sweep_gaps++;
+        if (sweep_gaps % 2 == 0) sweep_phase = (sweep_phase + 1) % SWEEP_PERIOD;
+      end
+    end
+    else if ($urandom_range(99, 0) < 25) begin
+      length = ($urandom_range(7, 0) == 0) ? $urandom_range(48, 5) : $urandom_range(4, 1);
+    end
+    if (length > 0) gap_count++;
+    return length;
+  endfunction
+
+  // Bytes outside tkeep carry no data, so they are driven at random
+  function automatic logic [511:0] fill_null_lanes(logic [511:0] data, logic [63:0] keep);
+    logic [511:0] result;
+    result = data;
+    for (int lane = 0; lane < 64; lane++) begin
+      if (!keep[lane]) result[8*lane +: 8] = 8'($urandom());
+    end
+    return result;
+  endfunction
+
+  task automatic report_gaps(string what);
+    int phases;
+    phases = 0;
+    foreach (sweep_phase_seen[phase]) phases += sweep_phase_seen[phase];
+    $display("%s: %0d ingress gaps, %0d idle cycles, %0d of %0d sweep phases", what, gap_count, gap_cycles, phases, SWEEP_PERIOD);
+    if (ingress_gaps && (gap_count == 0 || phases != SWEEP_PERIOD)) fail($sformatf("%s: ingress gaps missing", what));
+  endtask
+
   always @(negedge core_clk) begin
     if (core_reset_window() && s_axis_tready !== 1'b0) begin
       fail($sformatf("s_axis_tready %b while the core is in reset", s_axis_tready));
@@ -246,12 +315,23 @@ module cluster_tb;
     if (core_reset_pin) begin
     end
     else if (!ingress_presenting) begin
-      if (ingress_queue.size() > 0 && !ingress_paused && $urandom_range(99, 0) >= ingress_gap_percent) begin
+      if (ingress_queue.size() > 0 && !ingress_paused && !gap_planned) begin
+        gap_left = plan_gap();
+        gap_planned = 1'b1;
+      end
+      if (ingress_queue.size() > 0 && !ingress_paused && cycle >= ingress_hold_until && gap_left == 0 &&
+          $urandom_range(99, 0) >= ingress_gap_percent) begin
         {s_axis_tlast, s_axis_tkeep, s_axis_tdata} = ingress_queue[0];
+        s_axis_tdata = fill_null_lanes(s_axis_tdata, s_axis_tkeep);
         s_axis_tvalid = 1'b1;
         ingress_presenting = 1'b1;
+        gap_planned = 1'b0;
       end
       else begin
+        if (gap_left > 0) begin
+          gap_left--;
+          gap_cycles++;
+        end
         s_axis_tvalid = 1'b0;
         s_axis_tdata = {16{$urandom()}};
         s_axis_tkeep = {2{$urandom()}};
@@ -267,7 +347,10 @@ module cluster_tb;
       ingress_beats++;
       if (ingress_first_cycle < 0) ingress_first_cycle = cycle;
       ingress_last_cycle = cycle;
+      packet_beat++;
       if (s_axis_tlast) begin
+        packet_beat = 0;
+        sweep_phase = (sweep_phase + 1) % SWEEP_PERIOD;
         if (packet_errors.size() > 0) begin
           int errors;
           errors = packet_errors.pop_front();
@@ -334,6 +417,8 @@ module cluster_tb;
             default: m_axis_tready = $urandom_range(1, 0);
           endcase
         end
+        4: m_axis_tready = (cycle == ready_release_cycle);
+        5: m_axis_tready = (cycle % READY_SPACING == 0);
         default: m_axis_tready = 1'b0;
       endcase
 
@@ -341,6 +426,10 @@ module cluster_tb;
         string message;
         int engine;
         engine = m_axis_tid;
+        if (egress_recording) begin
+          egress_record_tid.push_back(engine);
+          egress_record_last.push_back(m_axis_tlast);
+        end
         if (trace) begin
           $display("[%0d] egress beat: tid %0d, %0d bytes, last %0b, user %05h", cycle, engine, $countones(m_axis_tkeep), m_axis_tlast, m_axis_tuser);
         end
@@ -375,7 +464,8 @@ module cluster_tb;
     end
     else begin
       stalled = 1'b0;
-      m_axis_tready = core_reset_pin ? $urandom_range(1, 0) : 1'b1;
+      if (core_reset_pin && ready_mode == 4) m_axis_tready = (cycle == ready_release_cycle);
+      else m_axis_tready = core_reset_pin ? $urandom_range(1, 0) : 1'b1;
     end
 
     bytes_in_history[cycle % HISTORY] = bytes_in_total;
@@ -404,6 +494,12 @@ module cluster_tb;
     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep) &&
                                         $stable(m_axis_tlast) && $stable(m_axis_tid) && $stable(m_axis_tuser))
     else fail("egress beat not held while m_axis_tready was low");
+
+  // The bench's own ingress keeps the stream rules: a beat, once presented,
+  // is held unchanged until it is taken
+  ingress_held: assert property (@(posedge core_clk) disable iff (core_reset_near)
+    s_axis_tvalid && !s_axis_tready |=> s_axis_tvalid && $stable(s_axis_tdata) && $stable(s_axis_tkeep) && $stable(s_axis_tlast))
+    else fail("ingress beat not held while s_axis_tready was low");
 
   // Responses held until taken, and no request taken while one is open
   write_response_held: assert property (@(posedge csr_clk) disable iff (csr_reset_near)
@@ -620,6 +716,9 @@ module cluster_tb;
   task automatic clear_core_state();
     egress.clear();
     ingress_queue.delete();
+    packet_beat = 0;
+    gap_planned = 1'b0;
+    gap_left = 0;
     packet_errors.delete();
     next_sequence = 16'h0;
     bytes_in_total = 0;
@@ -889,9 +988,14 @@ module cluster_tb;
   task automatic send_case(string name);
     int index;
     int offset;
+    int lines;
+    int chunks;
     load_case(name);
     offset = next_sequence;
-    for (int line = 0; line < case_ingress_count; line++) begin
+    lines = case_ingress_count;
+    chunks = case_chunks;
+    if (case_packet_limit > 0) case_prefix(lines, chunks);
+    for (int line = 0; line < lines; line++) begin
       ingress_queue.push_back(ingress_lines[line][576:0]);
     end
     index = 0;
@@ -900,6 +1004,10 @@ module cluster_tb;
       string message;
       int model_sequence;
       model_sequence = egress_line_sequence(egress_lines[index]);
+      if (model_sequence >= chunks) begin
+        index++;
+        continue;
+      end
       chunk = new(16'(model_sequence + offset));
       chunk.engines = engine_mask;
       while (index < case_egress_count) begin
@@ -923,14 +1031,55 @@ module cluster_tb;
       message = egress.expect_chunk(chunk);
       if (message != "") fail({"case ", name, ": ", message});
     end
-    next_sequence = 16'(next_sequence + case_chunks);
+    next_sequence = 16'(next_sequence + chunks);
 
     // Parse errors are known for the case as a whole
     parse_errors_total += case_parse_errors;
     errors_total += case_parse_errors;
     if (case_parse_errors > 0) parse_error_seen = 1'b1;
     $display("case %s: %0d ingress beats, %0d egress beats, %0d chunks, %0d parse errors, staging %0b",
-             name, case_ingress_count, case_egress_count, case_chunks, case_parse_errors, case_staging);
+             name, lines, case_egress_count, chunks, case_parse_errors, case_staging);
+  endtask
+
+  // Ingress lines and data chunks of the case's first case_packet_limit
+  // packets, found by walking the chunk headers. Only a case without parse
+  // errors can be cut this way.
+  int case_packet_limit = 0;
+
+  task automatic case_prefix(output int lines, output int chunks);
+    int packets;
+    int header_count;
+    int body_left;
+    logic [7:0] header [4];
+    if (case_parse_errors > 0) fail("a case with parse errors cannot be cut into packets");
+    lines = 0;
+    chunks = 0;
+    packets = 0;
+    header_count = 0;
+    body_left = 0;
+    while (lines < case_ingress_count && packets < case_packet_limit) begin
+      for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+        if (!ingress_lines[lines][512 + lane]) continue;
+        if (body_left > 0) begin
+          body_left--;
+        end
+        else begin
+          header[header_count] = ingress_lines[lines][8*lane +: 8];
+          header_count++;
+          if (header_count == 4) begin
+            body_left = {header[3], header[2], header[1]};
+            if (header[0] <= 8'h01 && body_left >= 4) chunks++;
+            header_count = 0;
+          end
+        end
+      end
+      if (ingress_lines[lines][576]) begin
+        packets++;
+        header_count = 0;
+        body_left = 0;
+      end
+      lines++;
+    end
   endtask
 
   task automatic set_staging(bit staging);
@@ -949,6 +1098,7 @@ module cluster_tb;
     string list;
     string name;
     if (!$value$plusargs("cases=%s", list)) return;
+    void'($value$plusargs("packets=%d", case_packet_limit));
     name = "";
     for (int index = 0; index <= list.len(); index++) begin
       if (index == list.len() || list[index] == ",") begin
@@ -987,28 +1137,127 @@ module cluster_tb;
     rate = real'(bytes_out_total - bytes) / real'(egress_last_cycle - egress_first_cycle + 1);
     $display("workload: %0d egress bytes in %0d cycles, %0.2f bytes per cycle, %0d ingress bytes",
              bytes_out_total - bytes, egress_last_cycle - egress_first_cycle + 1, rate, bytes_in_total);
-    $display("FIGURE egress_bytes_per_cycle_per_offset %0.3f", rate / PARSE_WIDTH);
+    if (ingress_gaps) report_gaps("workload");
+    else $display("FIGURE egress_bytes_per_cycle_per_offset %0.3f", rate / PARSE_WIDTH);
   endtask
 
   task automatic test_streams();
     ready_mode = 0;
     run_cases(1);
+    last_beat_probes();
+    if (ingress_gaps) report_gaps("streams");
   endtask
 
   task automatic test_backpressure();
     ready_mode = 2;
     run_cases(1);
     ready_mode = 0;
+    if (ingress_gaps) report_gaps("backpressure");
   endtask
 
+  // The case runs at full ingress rate for the rate figure, and a mix of
+  // the same two kinds of chunk follows with ingress gaps
   task automatic test_back_to_back();
     real rate;
+    bit gaps;
+    gaps = ingress_gaps;
+    ingress_gaps = 1'b0;
     ready_mode = 0;
     ingress_first_cycle = -1;
     run_cases(1);
     rate = real'(bytes_in_total) / real'(ingress_last_cycle - ingress_first_cycle + 1);
     $display("back_to_back: %0d ingress bytes in %0d cycles, %0.2f bytes per cycle while staging",
              bytes_in_total, ingress_last_cycle - ingress_first_cycle + 1, rate);
+    if (gaps) begin
+      ingress_gaps = 1'b1;
+      back_to_back_mix(12);
+      wait_done("back-to-back chunks with ingress gaps");
+      check_registers("back-to-back chunks with ingress gaps");
+      report_gaps("back_to_back");
+    end
+  endtask
+
+  // Incompressible and well-compressed chunks in turn, in one packet
+  task automatic back_to_back_mix(int chunks);
+    framing_packet packet;
+    snappy_chunk chunk;
+    packet = new();
+    for (int index = 0; index < chunks; index++) begin
+      if (index % 2 == 0) chunk = random_uncompressed($urandom_range(4096, 1024));
+      else chunk = offset_run($urandom_range(64, 1), $urandom_range(8192, 2048));
+      chunk.staging = staging_enabled();
+      packet.data_chunk(chunk);
+    end
+    send_packet(packet);
+  endtask
+
+  // Chunk whose payload ends 33 bytes into its last beat. It ends on a copy
+  // with each size of offset field, or on elements short of a longer
+  // preamble, after about `size` bytes of input.
+  function automatic snappy_chunk last_beat_chunk(int ending, int size);
+    snappy_chunk chunk;
+    int lead;
+    lead = size;
+    do begin
+      lead++;
+      chunk = new(TYPE_COMPRESSED);
+      chunk.literal(lead);
+      chunk.copy($urandom_range(lead, 1), $urandom_range(64, 4), 2);
+      case (ending)
+        0: chunk.copy($urandom_range(16, 1), $urandom_range(11, 4), 1);
+        1: chunk.copy($urandom_range(lead, 1), $urandom_range(64, 1), 2);
+        2: chunk.copy($urandom_range(lead, 1), $urandom_range(64, 1), 4);
+        3: chunk.literal($urandom_range(20, 1));
+        default: chunk.copy($urandom_range(8, 1), $urandom_range(64, 1), 2);
+      endcase
+      if (ending >= 3) chunk.finish(chunk.produced.size() + $urandom_range(100, 1));
+      else chunk.finish();
+    end while (chunk.payload.size() % BEAT_BYTES != 33 && lead < size + 200);
+    if (chunk.payload.size() % BEAT_BYTES != 33) begin
+      $display("BENCH FAIL");
+      $fatal(1, "last beat probe: no payload length found");
+    end
+    return chunk;
+  endfunction
+
+  // The byte after such a payload is a null lane at a packet end, or the
+  // first byte of the next chunk (padding, stream identifier, uncompressed
+  // or compressed), and the chunk starts at varied offsets of its beat.
+  // Staged chunks are tried with a final copy, and with a final copy short
+  // of a longer preamble.
+  task automatic last_beat_probes();
+    framing_packet packet;
+    snappy_chunk chunk;
+    for (int size = 0; size < 2; size++) begin
+      for (int ending = 0; ending < 5; ending++) begin
+        if (size == 1 && ending != 1 && ending != 4) continue;
+        for (int follower = 0; follower < 5; follower++) begin
+          packet = new();
+          if ((ending + follower) % 2 == 1) packet.skippable(8'hFE, $urandom_range(60, 0));
+          chunk = last_beat_chunk(ending, (size == 0) ? 16 : 1200);
+          chunk.staging = staging_enabled();
+          packet.data_chunk(chunk);
+          case (follower)
+            0: ;
+            1: packet.skippable(8'hFE, $urandom_range(8, 0));
+            2: packet.identifier();
+            3: begin
+              chunk = random_uncompressed($urandom_range(80, 1));
+              chunk.staging = staging_enabled();
+              packet.data_chunk(chunk);
+            end
+            default: begin
+              chunk = random_compressed($urandom_range(80, 1));
+              chunk.staging = staging_enabled();
+              packet.data_chunk(chunk);
+            end
+          endcase
+          send_packet(packet);
+        end
+      end
+    end
+    wait_done("payloads ending 33 bytes into a beat");
+    check_registers("payloads ending 33 bytes into a beat");
   endtask
 
   task automatic test_errors();
@@ -1093,6 +1342,7 @@ module cluster_tb;
     write_register(ERROR_ADDRESS, 32'h2);
     chunk_error_seen = 1'b0;
     expect_register(ERROR_ADDRESS, 32'h0, "ERROR after clearing CHUNK");
+    if (ingress_gaps) report_gaps("errors");
   endtask
 
   task automatic test_registers();
@@ -1254,6 +1504,53 @@ module cluster_tb;
     write_register(ERROR_ADDRESS, 32'h2);
     chunk_error_seen = 1'b0;
     check_registers("ERROR.CHUNK cleared");
+
+    error_clear_timing();
+  endtask
+
+  // First core cycle of each write response
+  longint bvalid_rise_cycle = -1;
+  logic   bvalid_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (s_axil_bvalid === 1'b1 && !bvalid_before) bvalid_rise_cycle = cycle;
+    bvalid_before = (s_axil_bvalid === 1'b1);
+  end
+
+  // A write of 1 to ERROR.CHUNK clears it at the end of the first core cycle
+  // in which bvalid is high. A last beat with a status bit taken at the
+  // egress from two core cycles before that one on sets the bit again.
+  localparam int CLEAR_KEEP_OFFSET = -2;
+
+  task automatic error_clear_timing();
+    logic [1:0] response;
+    int offset;
+    int kept_low;
+    int cleared_high;
+    kept_low = 100;
+    cleared_high = -100;
+    for (int delay = 1; delay <= 8; delay++) begin
+      hold_error_beat();
+      csr_point();
+      ready_release_cycle = cycle + delay;
+      ready_mode = 4;
+      axil_write(ERROR_ADDRESS, 32'h2, 4'hF, response);
+      if (response !== OKAY) fail("error clear timing: write response");
+      while (cycle <= ready_release_cycle) @(negedge core_clk);
+      if (egress_last_cycle != ready_release_cycle) fail("error clear timing: last beat not taken in its cycle");
+      ready_mode = 0;
+      offset = int'(ready_release_cycle - bvalid_rise_cycle);
+      chunk_error_seen = (offset >= CLEAR_KEEP_OFFSET);
+      if (chunk_error_seen && offset < kept_low) kept_low = offset;
+      if (!chunk_error_seen && offset > cleared_high) cleared_high = offset;
+      repeat (COUNT_LAG) @(negedge core_clk);
+      expect_register(ERROR_ADDRESS, {30'h0, chunk_error_seen, parse_error_seen},
+                      $sformatf("ERROR after a clear with a CRC error taken %0d core cycles from bvalid", offset));
+    end
+    $display("error clear timing: cleared up to offset %0d, kept from offset %0d", cleared_high, kept_low);
+    if (kept_low != CLEAR_KEEP_OFFSET || cleared_high != CLEAR_KEEP_OFFSET - 1) fail("error clear timing: offsets around the clear not all reached");
+    wait_done("error clear timing");
+    check_registers("error clear timing");
   endtask
 
   task automatic write_read_same_cycle(logic [31:0] value);
@@ -1358,6 +1655,7 @@ module cluster_tb;
     wait_done("register reset in mid-chunk");
     check_registers("staging switch");
     $display("staging switch: 4 staged chunks with STAGING cleared, 3 unstaged and 2 staged copies of a chunk that overruns only when staged");
+    if (ingress_gaps) report_gaps("staging_switch");
   endtask
 
   // Waits until a chunk's first beat has left the egress
@@ -1719,6 +2017,196 @@ module cluster_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Requests that meet on one register or merge node
+  // ------------------------------------------------------------------------
+
+  task automatic test_meet();
+    write_meets_update();
+    reset_meets_count();
+    merge_meets();
+  endtask
+
+  // Holds a one-beat chunk with a CRC error at the egress
+  task automatic hold_error_beat();
+    framing_packet packet;
+    snappy_chunk chunk;
+    longint start;
+    ready_mode = 3;
+    packet = new();
+    chunk = random_compressed($urandom_range(64, 1));
+    chunk.corrupt_crc();
+    chunk.staging = staging_enabled();
+    packet.data_chunk(chunk);
+    send_packet(packet);
+    start = cycle;
+    while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)) begin
+      @(negedge core_clk);
+      if (cycle - start > 2000) fail("no last beat held at the egress");
+    end
+  endtask
+
+  // One ingress beat that only a padding chunk fills, held until a cycle
+  task automatic hold_padding_beat(longint hold_cycle);
+    framing_packet packet;
+    packet = new();
+    packet.skippable(8'hFE, $urandom_range(56, 0));
+    ingress_hold_until = hold_cycle;
+    send_packet(packet);
+  endtask
+
+  // Writes to registers that the core logic updates, each with an egress
+  // last beat and an ingress beat taken in a swept core cycle around the
+  // write. The read-only registers ignore the write and take every update,
+  // and ERROR keeps its bits under a write of 0 or of 1 with wstrb[0] low.
+  task automatic write_meets_update();
+    logic [7:0] targets [8];
+    logic [31:0] data [8];
+    logic [3:0] strobes [8];
+    logic [1:0] response;
+    targets = '{CHUNKS_ADDRESS, BYTES_IN_ADDRESS, BYTES_OUT_ADDRESS, ERRORS_ADDRESS, STATUS_ADDRESS,
+                ENGINE_STATUS_ADDRESS, ERROR_ADDRESS, ERROR_ADDRESS};
+    data = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h3};
+    strobes = '{4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hE};
+    write_register(ERROR_ADDRESS, 32'h3);
+    chunk_error_seen = 1'b0;
+    parse_error_seen = 1'b0;
+    foreach (targets[target]) begin
+      for (int delay = 1; delay <= 5; delay++) begin
+        logic [7:0] address;
+        string what;
+        int engine;
+        if (targets[target] == ERROR_ADDRESS) begin
+          write_register(ERROR_ADDRESS, 32'h3);
+          chunk_error_seen = 1'b0;
+        end
+        hold_error_beat();
+        engine = m_axis_tid;
+        address = targets[target];
+        if (address == ENGINE_STATUS_ADDRESS) address = ENGINE_STATUS_ADDRESS + 8'(4 * engine);
+        csr_point();
+        ready_release_cycle = cycle + delay;
+        ready_mode = 4;
+        hold_padding_beat(cycle + delay);
+        axil_write(address, data[target], strobes[target], response);
+        if (response !== OKAY) fail($sformatf("write of %02h at a hardware update: response %b", address, response));
+        while (cycle <= ready_release_cycle || ingress_queue.size() > 0) @(negedge core_clk);
+        if (egress_last_cycle != ready_release_cycle) fail("write at a hardware update: last beat not taken in its cycle");
+        ready_mode = 0;
+        repeat (COUNT_LAG + 4) @(negedge core_clk);
+        what = $sformatf("write of %02h with the updates %0d cycles after the address", address, delay);
+        case (targets[target])
+          CHUNKS_ADDRESS:    expect_register(address, chunks_total[31:0], what);
+          BYTES_IN_ADDRESS:  expect_register(address, bytes_in_total[31:0], what);
+          BYTES_OUT_ADDRESS: expect_register(address, bytes_out_total[31:0], what);
+          ERRORS_ADDRESS:    expect_register(address, errors_total[31:0], what);
+          STATUS_ADDRESS:    expect_register(address, 32'h0, what);
+          ENGINE_STATUS_ADDRESS: expect_register(address, {engine_last_sequence[engine][15:0], 12'h0, egress.last_status[engine], 1'b0}, what);
+          default: ;
+        endcase
+        expect_register(ERROR_ADDRESS, {30'h0, chunk_error_seen, parse_error_seen}, what);
+      end
+    end
+    ingress_hold_until = 0;
+    wait_done("writes at hardware updates");
+    check_registers("writes at hardware updates");
+    $display("meet: writes to CHUNKS, BYTES_IN, BYTES_OUT, ERRORS, STATUS, ENGINE_STATUS and ERROR at 5 update cycles each");
+  endtask
+
+  // Core reset with the last counted beats in each cycle around the first
+  // reset edge: the reset wins, so every counter reads 0 afterwards. Taken
+  // at the end of the cycle in which the pin falls, a last beat is counted
+  // at the first reset edge.
+  task automatic reset_meets_count();
+    for (int offset = -3; offset <= 4; offset++) begin
+      int phase;
+      longint pin_cycle;
+      hold_error_beat();
+      phase = (offset + 4) % 2;
+      csr_point();
+      pin_cycle = cycle + ((phase == 0) ? 2 : 1);
+      ready_release_cycle = pin_cycle + offset;
+      ready_mode = 4;
+      hold_padding_beat(pin_cycle + offset);
+      core_reset(CORE_RESET_CYCLES, phase);
+      if (core_reset_start != pin_cycle) fail("core reset against a count: pin fell in another cycle");
+      ready_mode = 0;
+      ingress_hold_until = 0;
+      $display("meet: core reset pin low at cycle %0d, last beat offered for cycle %0d", core_reset_start, ready_release_cycle);
+      repeat (CTRL_LAG) @(negedge core_clk);
+      check_registers($sformatf("core reset with a counted beat %0d cycles from the pin", ready_release_cycle - core_reset_start));
+    end
+  endtask
+
+  // Engines c and c + 4 alone, each with a chunk, while the egress is held
+  // until both wait at their merge node. Then one beat leaves every
+  // READY_SPACING cycles, so both engines wait at every grant of the node
+  // and take turns, last beats included. The first grants, made while the
+  // queues from the node to the egress filled, follow arrival.
+  task automatic merge_meets();
+    framing_packet packet;
+    snappy_chunk first;
+    snappy_chunk second;
+    int queued;
+    int met;
+    met = 0;
+    for (int column = 0; column < 4; column++) begin
+      ctrl_value = {16'h0, 8'((1 << column) | (1 << (column + 4))), 8'h03};
+      write_register(CTRL_ADDRESS, ctrl_value);
+      repeat (CTRL_LAG) @(negedge core_clk);
+      engine_mask = 8'((1 << column) | (1 << (column + 4)));
+      queued = 2 * (4 - column) + 2;
+      for (int difference = -3; difference <= -2; difference++) begin
+        int remaining [8];
+        ready_mode = 3;
+        packet = new();
+        first = random_uncompressed(12 * BEAT_BYTES);
+        first.staging = 1'b1;
+        packet.data_chunk(first);
+        second = random_uncompressed((12 + difference) * BEAT_BYTES - 10);
+        second.corrupt_crc();
+        second.staging = 1'b1;
+        packet.data_chunk(second);
+        send_packet(packet);
+        egress_record_tid.delete();
+        egress_record_last.delete();
+        egress_recording = 1'b1;
+        repeat (200) @(negedge core_clk);
+        ready_mode = 5;
+        wait_done($sformatf("merge at column %0d", column));
+        egress_recording = 1'b0;
+        ready_mode = 0;
+        remaining = '{default: 0};
+        foreach (egress_record_tid[index]) remaining[egress_record_tid[index]]++;
+        if (remaining[column] != 12 || remaining[column + 4] != 12 + difference) begin
+          fail($sformatf("merge at column %0d: %0d and %0d beats from engines %0d and %0d", column,
+                         remaining[column], remaining[column + 4], column, column + 4));
+        end
+        foreach (egress_record_tid[index]) begin
+          int engine;
+          int other;
+          engine = egress_record_tid[index];
+          other = (engine == column) ? column + 4 : column;
+          if (index >= queued && engine == egress_record_tid[index - 1] && remaining[other] > 0) begin
+            fail($sformatf("merge at column %0d: engine %0d took grant %0d after its own while engine %0d waited",
+                           column, engine, index + 1, other));
+          end
+          remaining[engine]--;
+        end
+        if (egress_record_last[egress_record_last.size() - 1] && egress_record_last[egress_record_last.size() - 2]) met++;
+        $display("merge at column %0d: %0d and %0d beats, last beats %s", column, 12, 12 + difference,
+                 (egress_record_last[egress_record_last.size() - 2]) ? "one after the other" : "apart");
+      end
+    end
+    ctrl_value = CTRL_RESET;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    repeat (CTRL_LAG) @(negedge core_clk);
+    engine_mask = 8'hFF;
+    check_registers("merge");
+    if (met == 0) fail("merge: the two last beats never met");
+    $display("meet: merge nodes with both engines of a column waiting, last beats met in %0d cases", met);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
 
@@ -1763,6 +2251,7 @@ module cluster_tb;
     start_csr_reset(0, CSR_RESET_CYCLES, 1'b0);
     core_reset(CORE_RESET_CYCLES, 0, test_name == "reset");
     wait_background();
+    ingress_gaps = $test$plusargs("gaps");
 
     case (test_name)
       "workload":       test_workload();
@@ -1775,6 +2264,7 @@ module cluster_tb;
       "reset":          test_reset();
       "engines":        test_engines();
       "single_engine":  test_single_engine();
+      "meet":           test_meet();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
