@@ -606,45 +606,60 @@ derived from the kit's extraction rules, the same rules that the sign-off
 extraction reads, at the width and track spacing that the router uses on
 each layer. The width is the technology LEF's ``WIDTH`` and the spacing its
 ``PITCH`` less ``WIDTH``. The resistance is the rules' ``RESOVER 0`` figure,
-which holds one resistance for each layer at its minimum width. The
-capacitance is that of a wire between the layers below and above it
-(``OVER n-1 UNDER n+1``, and ``UNDER 2`` for M1), with a neighbour on one side
-at the track spacing and the other track free. It is the coupling to the
-neighbour plus the mean of the wire's ground capacitance at the track
-spacing and at the rules' widest spacing, where no neighbour is seen.
-Spacings between two rows of a table are interpolated linearly. The rules
-give picofarad per um, and the table is written in femtofarad per um.
+which holds one resistance for each layer at its minimum width. A fit of the
+extracted resistance of 38,913 routed engine nets against their length on
+each layer gave the same figures within 0.1%.
+
+The capacitance is that of a wire between the layers below and above it
+(``OVER n-1 UNDER n+1``, and ``UNDER 2`` for M1). Alone, the wire has the
+ground capacitance that the rules give at their widest spacing. With both
+neighbouring tracks taken, it has twice the coupling at the track spacing
+and the ground capacitance there. Each neighbouring track is counted as
+taken with a share s, so the estimate is the capacitance alone plus s times
+the step to both tracks taken. The share is 0.55. It was fitted on the
+engine's routed layouts of the trial builds of run 20 of the run log, where
+it put the global-route estimate within 1% of the sign-off extraction, and
+it is measured on the top. Spacings between two rows of a table are
+interpolated linearly. The rules give picofarad per um, and the table is
+written in femtofarad per um.
 
 The generated values are given in the following table, in femtofarad per um
 for capacitance and kilohm per um for resistance.
 
-===== ======== ======== ========= ======== ============ ============ =============
-layer width    spacing  coupling  ground   ground alone capacitance  resistance
-===== ======== ======== ========= ======== ============ ============ =============
-M1    0.018 um 0.018 um 0.0879    0.0330   0.0606       0.13472      0.031287
-M2    0.018 um 0.018 um 0.0813    0.0332   0.0683       0.13202      0.0297125
-M3    0.018 um 0.018 um 0.0813    0.0392   0.0676       0.13467      0.031287
-M4    0.024 um 0.024 um 0.0929    0.0384   0.0788       0.15154      0.0180365
-M5    0.024 um 0.024 um 0.0953    0.0360   0.0760       0.15135      0.0189934
-M6    0.032 um 0.032 um 0.0905    0.0355   0.0716       0.14405      0.0118795
-M7    0.032 um 0.032 um 0.1051    0.0281   0.0758       0.15703      0.0125095
-===== ======== ======== ========= ======== ============ ============ =============
+===== ======== ======== ========= ======== ======= =========== =========== ==========
+layer width    spacing  coupling  ground   alone   both taken  capacitance resistance
+===== ======== ======== ========= ======== ======= =========== =========== ==========
+M1    0.018 um 0.018 um 0.0879    0.0330   0.0606  0.2088      0.14213     0.031287
+M2    0.018 um 0.018 um 0.0813    0.0332   0.0683  0.1958      0.13839     0.0297125
+M3    0.018 um 0.018 um 0.0813    0.0392   0.0676  0.2018      0.14138     0.031287
+M4    0.024 um 0.024 um 0.0929    0.0384   0.0788  0.2242      0.15881     0.0180365
+M5    0.024 um 0.024 um 0.0953    0.0360   0.0760  0.2266      0.15889     0.0189934
+M6    0.032 um 0.032 um 0.0905    0.0355   0.0716  0.2165      0.15130     0.0118795
+M7    0.032 um 0.032 um 0.1051    0.0281   0.0758  0.2383      0.16516     0.0125095
+===== ======== ======== ========= ======== ======= =========== =========== ==========
 
 M8 and M9 carry power only and get a resistance alone (0.00844656 and
 0.00889465 kilohm per um). The via resistances keep the platform's values.
-Before routing, signal wires take the mean of M2 to M5 and clock wires that
-of M4 and M5, and from the clock tree on each level's clock wires are
-estimated on its own clock layer (M5 in the engine, M7 at the top).
+
+Before routing, neither the detours nor the neighbours of a wire are known.
+Signal wires then take the mean of M2 to M5 with both tracks taken,
+0.212 fF and 0.0245 kilohm per um, so that the repairs before routing keep
+room for both. With one neighbour before routing as well, the trial engine
+came out of routing with +6.6 ps of setup at sign-off, four pins over the
+slew limit, and a timing view whose minimum period lay 3.5 ps above the
+clock's. Clock wires take the mean of M4 and M5 before the tree, and from
+the tree on each level's clock wires are estimated on its own clock layer
+(M5 in the engine, M7 at the top).
 
 The table replaced the platform's estimation table, whose capacitance stood
-about 15% above the sign-off extraction on the layouts of run 18. Its
-correlation against the sign-off extraction has not been recorded yet.
+about 15% above the sign-off extraction on the layouts of run 18. The
+correlation of both levels' final layouts is given in run 21 of the run log.
 
 8.3 Hand-off
 ------------
 
 The flow library (``flow/``) is handed over with the set-up generator, the
 stage margins of section 6.6, and the correlation and margin records of the
-run log (runs 08, 16 and 18), together with both levels' databases and GDS.
+run log (runs 08, 16, 18, 20 and 21), together with both levels' databases and GDS.
 The views, and where make writes them, are given in section 10 of the
 Rhinoceros-DCMP Cluster Integration Notes.
