@@ -152,5 +152,7 @@ The following findings are not yet fully covered.
   chunk of the reference encoder's worst pair. Such a chunk can overrun and
   must be resubmitted with staging off. No run sends that chunk.
 * R10 prints the ingress rate while staging, but no bar is checked on it.
-* No cluster run sends ``s_axis_tvalid`` with gaps, since the testbench's
-  ingress gap setting is 0 in every run (run 17).
+* The cluster bench sends ``s_axis_tvalid`` with random and swept gaps in
+  five runs since commit 9065263. Exact cycle counts at the engine ports are
+  asserted at a parse width of 8 only, at full input rate with ``out_ready``
+  high.

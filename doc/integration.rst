@@ -286,14 +286,15 @@ GDS        ``final.gds``                 ``build/pnr/dcmp_cluster_eco/final.gds`
 LEF        ``dcmp_cluster.lef``          ``build/views/dcmp_cluster/``                abstract of the final database, with the
                                                                                       occupied layers obstructed
 Liberty    ``dcmp_cluster_slow.lib``,    ``build/views/dcmp_cluster/``                timing model of the final database and its
-           ``dcmp_cluster_typical.lib``,                                              SPEF, one corner to a session, with the
-           ``dcmp_cluster_fast.lib``                                                  ``func`` SDC less its driving cells
+           ``dcmp_cluster_typical.lib``,                                              SPEF, one corner to a session with the
+           ``dcmp_cluster_fast.lib``                                                  engine's view of that corner, with the
+                                                                                      ``func`` SDC less its driving cells
 netlist    ``final.v``                   ``build/pnr/dcmp_cluster_eco/final.v``       the final database, without tap and
                                                                                       filler cells, the engines as instances
 SPEF       ``final.spef``                ``build/pnr/dcmp_cluster_eco/final.spef``    one extraction of the final database
 SDC        ``dcmp_cluster.sdc``,         ``constraints/``                             the repository, ``func`` and ``shift``
            ``dcmp_cluster_shift.sdc``
-database   not copied                    ``build/pnr/dcmp_cluster_eco/final.odb``     the routed database
+database   ``final.odb``, ``final.def``  ``build/pnr/dcmp_cluster_eco/final.odb``     the routed database
                                          and ``final.def``                            ``build/pnr/dcmp_cluster/final.odb`` after
                                                                                       the scripted change of
                                                                                       ``flow/dcmp_cluster/eco.tcl``
