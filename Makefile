@@ -21,7 +21,6 @@ THREADS     := 4
 SIGNOFF     := signoff
 SIGNOFF_JOBS_dcmp_engine  ?= 5
 SIGNOFF_JOBS_dcmp_cluster ?= 10
-SIGNOFF_TIMING_JOBS       ?= 4
 SIGNOFF_OPTIONS           ?=
 SIGNOFF_DIR               ?= $(BUILD)/signoff
 LEVELS      := dcmp_engine dcmp_cluster
@@ -225,22 +224,6 @@ define signoff_level
 signoff-$(1): views-$(1)
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_OPTIONS)
 
-# Timing alone, into a folder of its own: the project's measurements read
-# its extraction, netlist and figures. A timing miss is the whole run's to
-# judge; this run only has to write them.
-$(SIGNOFF_DIR)/$(1).timing/report.json: $(HANDOFF_DIR)/$(1)/handoff.sha
-	$(SIGNOFF) run signoff/$(1).toml --only slack --out $(SIGNOFF_DIR)/$(1).timing -j $(SIGNOFF_TIMING_JOBS) || true
-	@test -s $$@ || { echo "$$@: the timing run wrote no report"; exit 1; }
-.PHONY: signoff-timing-$(1)
-signoff-timing-$(1): $(SIGNOFF_DIR)/$(1).timing/report.json
-
-# Constraints and taps before routing
-early-$(1): $(2)
-	$(SIGNOFF) run signoff/$(1).toml --early $(patsubst %.odb,%.def,$(subst place_detail,placed,$(2)))
-
-# Lock, design, bench, coverage and mutants
-lock-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).bench
 endef
 
 # The engine is judged early on its placed layout, the top on its
@@ -253,21 +236,19 @@ signoff-dcmp_cluster: eco-cluster
 
 # Every level's whole run, and the project's own scripts; a failure of one
 # does not stop the others, and any failure fails the target. The engine's
-# run goes beside the top's layout, and the top's beside the measurements
-# but ahead of the flat session, so that no two whole runs and no whole run
-# and flat session share the memory. SIGNOFF_OPTIONS=--record renews the
-# figures of runs/signoff.csv.
+# run goes beside the top's layout, and the measurements, which read the
+# whole runs' extraction and figures, follow the top's run, so that no two
+# whole runs or timing sessions share the memory. SIGNOFF_OPTIONS=--record
+# renews the figures of runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) views-dcmp_engine || status=1; \
 	$(MAKE) signoff-dcmp_engine & engine=$$!; \
-	$(MAKE) -k -j 2 views-dcmp_cluster signoff-timing-dcmp_engine xcheck-engine xcheck-cluster scan-shift || status=1; \
+	$(MAKE) -k -j 2 views-dcmp_cluster xcheck-engine xcheck-cluster scan-shift || status=1; \
 	wait $$engine || status=1; \
-	$(MAKE) signoff-dcmp_cluster & top=$$!; \
-	$(MAKE) -k measure-vt measure-skew measure-margins measure-rc || status=1; \
-	wait $$top || status=1; \
-	$(MAKE) measure-flat || status=1; \
+	$(MAKE) signoff-dcmp_cluster || status=1; \
+	$(MAKE) -k measure || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -54,11 +54,10 @@ level_layers = SIGNAL_LAYERS=$(shell sed -n 's/^set signal_layers *//p' $(FLOW_D
 session = LEVEL=$(1) TECH_DIR=$(abspath $(TECH_DIR)) DESIGN_FILE=$(2) SDC_FILE=$(3) \
   $(call level_files,$(1)) $(call level_layers,$(1))
 
-# The measurements read the extraction, netlist and figures of a timing run
-# of the sign-off command of their own (make signoff-timing), so that they
-# need not wait for the whole run's layout checks.
+# The measurements read the extraction, netlist and figures of each level's
+# whole sign-off run (make signoff-LEVEL), once it has ended.
 # signoff_timing: level
-signoff_timing = $(SIGNOFF_DIR)/$(1).timing
+signoff_timing = $(SIGNOFF_DIR)/$(1)
 
 # signoff_spef: level, corner
 signoff_spef = $(abspath $(call signoff_timing,$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef)
@@ -75,10 +74,12 @@ capture_run = ( $(3) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)) || { grep -m1 '^Err
 
 .PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat
 
-# The timing run's extraction of each corner comes with its report
+# The whole run's extraction of each corner comes with its report
 define timing_files
+$(call signoff_timing,$(1))/report.json:
+	@echo "$$@: run make signoff-$(1) first"; exit 1
 $(call signoff_spef,$(1),slow) $(call signoff_spef,$(1),fast): $(call signoff_timing,$(1))/report.json
-	@test -s $$@ || { echo "$$@: not written by the timing run"; exit 1; }
+	@test -s $$@ || { echo "$$@: not written by the sign-off run"; exit 1; }
 endef
 $(foreach level,$(LEVELS_MEASURED),$(eval $(call timing_files,$(level))))
 

@@ -81,7 +81,7 @@ R7   The engine's port registers are clocked  serious  The top's tree treats eac
      while each level passes alone.                                                               +5.5 ps flat against +5.4 ps alone, and the
                                                                                                   boundary registers are within 30 ps. With the
                                                                                                   port budgets on the top's own registers, every
-                                                                                                  mode and corner meets flat (run 15).
+                                                                                                  mode and corner meets flat (runs 15 and 21).
 R8   Each of the 2,208 macro inputs of an     serious  The macro clock pins are clocked about 40  Engine hold at the fast corner after the clock
      engine has a 50 ps hold (55 ps derated)           ps ahead of the flops that drive them, and tree (+5.2 ps, flow estimate) and at sign-off
      against about 31 ps of clock to output,           hold repair is counted in the outline      after routing (+4.1 ps, run 07 of the run
@@ -93,7 +93,8 @@ R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps f
      ps, leaving out the 28 ps setup                   ``m_axis_tready`` to the queue's pointer   m_axis_tready to the queue's pointer missed
      uncertainty.                                      and count and 300 ps from the queue flops  setup by 26.5 ps. After the SLVT clock trees
                                                        to the pins.                               and the ECO, the whole run 19 meets it by
-                                                                                                  +5.1 ps, and the egress outputs meet.
+                                                                                                  +5.1 ps, and the release run 21 by +4.8 ps;
+                                                                                                  the egress outputs meet.
 R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank       Cluster bench ``test=back_to_back``,
      priority, credits had to count flop               priority, the input buffer holds two       back-to-back chunks on the case
      entries, 12 input beats an engine to              beats, and the credit is the reserved      ``back_to_back`` with the ingress rate while

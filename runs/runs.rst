@@ -45,6 +45,11 @@ engine mutants                     not recorded     mutants, control draw 12   n
 16 RC correlation and margins      ef80e6b, f8dd137 measurement scripts        not run   not run   not run  not run  not run engine RC 5.32%, top 6.16%
 18 capacitance at 0.85 times       ef80e6b, f8dd137 measurement scripts        not run   not run   not run  not run  not run engine RC 0.29%, top 2.04%
 19 top whole sign-off              9f91196          ECO, whole sign-off run    +5.1 ps   0 ps      +7.4 ps  0        0       64,360 cells, 2.089 m wire
+20 per-layer RC, first build       f18a0ac          routed, whole engine run   +6.6 ps   0 ps      +6.3 ps  not read 0       engine RC -2.01%, top 0.45%
+20 per-layer RC, trial builds      not committed    routed, timing runs        -1.8 to   not run   +2.5 to  not read not run engine only, five builds
+                                                                               +45.0 ps            +6.4 ps
+21 engine release run              a149c43          routed, whole sign-off run +22.4 ps  0 ps      +7.3 ps  not read 0       90,745 cells, 52.71%
+21 top release run                 a149c43, bcb9285 ECO, whole sign-off run    +4.8 ps   0 ps      +4.2 ps  not read 0       63,468 cells, 2.074 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -96,4 +101,6 @@ Run 16, Correlation and Margins  RC correlation and stage margins of the SLVT-tr
 Run 17, Mutant Survivors Again   the engine's mutant 110 and the top's eight survivors, simulated
 Run 18, Capacitance Trial        RC correlation with the estimation capacitance scaled
 Run 19, Top Whole Sign-off       the top's first whole run to the end, and its recorded figures
+Run 20, Per-Layer RC Trials      RC from the extraction rules, and the trial builds that set it
+Run 21, Release Run              both levels rebuilt and signed off from one clone, and measured
 ================================ ==============================================================

@@ -10,57 +10,85 @@ counters. The block has two levels: the top `dcmp_cluster` and the partition
 `dcmp_engine`, hardened once and placed eight times, each engine with 16 window
 SRAMs (128 macros in all).
 
-![Cluster after routing](doc/images/cluster_routed.png)
+![Cluster after routing](doc/images/cluster_small.png)
 
-*The cluster after detailed routing (commit ef80e6b): two mirrored rows of four
-engines across the spine that holds the top logic, ingress pins on the west edge,
-egress on the east edge, clocks, resets, AXI4-Lite and scan at the south middle.
-Drawn by `flow/lib/picture.tcl`.*
+*The cluster's final layout (release run, commit a149c43): eight engines (pink) in
+two mirrored rows, each with its 16 window SRAMs (blue) and its logic band facing the
+spine that holds the top logic; ingress on the west edge, egress on the east edge,
+AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Drawn by
+`flow/lib/picture.tcl` (`make route-pictures`); larger pictures of both levels are
+`doc/images/cluster_placed.png` and `doc/images/engine_placed.png`.*
 
-**The design is not signed off.** Both levels are routed to GDS at 937.5 ps, and a
-whole sign-off run of each has ended. The engine's run at ef80e6b (run 12) passes every
-check but the control mutant bar, 13 of 20 against 14. The top's run on its ECO layout
-(run 19) passes 26 checks, DRC, LVS, IR drop and every timing check among them, with
-setup +5.1 ps and hold +7.4 ps. It misses its mutant bar, 22 of 30 against 26, and its
-level check, since the engine's run does not say PASS. The surviving mutants were
-simulated without finding a rule of the specification that tells them apart (run 17).
-Flat timing meets in every mode and corner (run 15), and the stage margins of both levels
-pass (run 16). Both levels miss the RC correlation target. With the estimation
-capacitance at 0.85 times the set-up's, the same layouts meet it (run 18), but no layout
-has been built that way. RTL freeze is declared in the specification (section 6.2.1),
-with the frozen outlines. Every open item stands in `signoff/pending`.
+**The design is not signed off.** Release 1.0 is built from one clean clone of
+commit a149c43 by `make signoff` (run 21 of the run log in `runs/`). The engine's whole
+run says SIGNOFF PASS: setup +22.4 ps, hold +7.3 ps, DRC and LVS clean, IR drop 0.25%.
+Every check of the top passes on its release layout but one: setup +4.8 ps, hold
++4.2 ps, DRC and LVS clean, IR drop 0.59%, the engine views and the level check
+included. The top's all-modules mutant draw catches 23 of 30 against a bar of 26, so
+the top's verdict is open. Two of the project's own targets are missed: the top's RC
+correlation (+3.26% mean error, 87.5% of paths within 8%) and the engine's stage
+margins (58.7%, 85.6% and 88.6% against 95%). Each open item, with its cause, stands
+in `signoff/pending`, and the release section below lists them.
 
 ## Targets and results
 
-Each figure names the commit and the run of the run log (`runs/runs.rst`) that made it.
-Paths through the window SRAMs, and the SRAM power, rest on the typical-only SRAM view,
-so those figures are estimates.
+Each figure names the commit and the run of the run log that made it. Run 21 is the
+release run. Paths through the window SRAMs, and the SRAM power, rest on the
+typical-only SRAM view, so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine setup slack at sign-off, SS, every mode | 0 ps | +60.0 ps | ef80e6b, run 12 (`signoff run signoff/dcmp_engine.toml`) |
-| engine hold slack at sign-off, SS, TT and FF | 0 ps | +5.4 ps (FF) | ef80e6b, run 12 |
-| top setup slack at sign-off, SS | 0 ps | +5.1 ps after the ECO (-3.9 ps on one `m_axis_tready` endpoint before it) | f8dd137 layout at 9f91196, run 19 (`signoff run signoff/dcmp_cluster.toml`) |
-| top hold slack at sign-off, SS, TT and FF | 0 ps | +7.4 ps (FF) | 9f91196, run 19 |
-| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +5.1 ps setup, +7.4 ps hold; engines +59.6 ps, +5.5 ps | f8dd137 layout, run 15 (`make measure-flat`) |
-| copy latency | at most 13 cycles | 10 cycles | ef80e6b, run 12 (engine bench `test=copy_latency`) |
-| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 53ba73f, run 09 (cluster bench `test=workload`) |
-| engine utilization | 52% | 52.77% at sign-off | ef80e6b, run 12 |
-| channels between engines | at most 12 um | 11.664 um | 53ba73f, `make route-cluster` |
-| SLVT share | at most 32% | engine 21.63%, top 17.99% (routed) | ef80e6b, run 11 (`make measure-vt`) |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.25%; top 0.544% VDD, 0.498% VSS (estimates, typical-only SRAM power) | ef80e6b, run 12; 9f91196, run 19 |
-| port-register skew | 5% of the period or 30 ps | engine 9.8 ps | ef80e6b, run 12 |
-| DRC and LVS | clean | clean at both levels (top DRC on the sign-off command's sample of 1,524 of 7,616 windows) | ef80e6b, run 12; 9f91196, run 19 |
-| engine size (planned 28,000 instances) | corrected at first synthesis | 62,703 cells synthesized, 90,215 placed with taps and repair | ef80e6b, run 12 |
-| top size (planned 16,000 instances) | corrected at first synthesis | 41,356 cells synthesized | ef80e6b, `make synth-cluster` |
-| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 8acb990 and 53ba73f, `make scan-shift` |
-| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | 8acb990 run 07, 9f4a55a `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 13 of 20; top 22 of 30 and 15 of 20 | ef80e6b, run 12; 9f91196, run 19 |
-| equivalence, engine placed netlist against the RTL | proved | proved in 14 s | every CI run, `make equiv` |
-| layer RC correlation | mean within 3%, 95% within 8% | engine mean 5.32%, 91.7% within 8%; top 6.16%, 73.9% (0.29% and 98.8%, 2.04% and 95.5% with the estimation capacitance at 0.85 times, no layout built) | ef80e6b engine and f8dd137 top layouts, runs 16 and 18 (`make measure-rc-LEVEL`) |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.6%, 99.2% and 100.0% after placement, tree and global route; top 99.3%, 100.0% and 98.6% | ef80e6b engine and f8dd137 top layouts, run 16 (`make measure-margins-LEVEL`) |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | a149c43, run 21 (`signoff run signoff/dcmp_engine.toml`) |
+| top sign-off | SIGNOFF PASS | open: every check passes but the mutant draw | a149c43 layout, run 21 (whole run, and its timing checks again at bcb9285) |
+| engine setup slack, SS, every mode | 0 ps | +22.4 ps | a149c43, run 21 |
+| engine hold slack, SS, TT and FF | 0 ps | +7.3 ps (FF) | a149c43, run 21 |
+| top setup slack, SS | 0 ps | +4.8 ps (`m_axis_tready` to the egress read pointer) | a149c43 layout, run 21 |
+| top hold slack, SS, TT and FF | 0 ps | +4.2 ps (FF) | a149c43 layout, run 21 |
+| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +3.7 ps setup, +3.8 ps hold; engines +22.0 ps, +7.4 ps | a149c43 layouts, run 21 (`make measure-flat`) |
+| copy latency | at most 13 cycles | 10 cycles, asserted exactly | a149c43, run 21 (engine bench `test=copy_latency`) |
+| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | a149c43, run 21 (cluster bench `test=workload`, goal of the top's run) |
+| engine utilization | 52% | 52.71% | a149c43, run 21 |
+| outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | a149c43, run 21 (goals) |
+| channels between engines | at most 12 um | 11.664 um | a149c43, run 21 (`make route-cluster`) |
+| SLVT share | at most 32% | engine 16.90%, top 11.92% | a149c43, run 21 (`make measure-vt`) |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.252% VDD, 0.243% VSS; top 0.593% VDD, 0.439% VSS (estimates) | a149c43, run 21 |
+| power, TT, workload | reported | engine 111.4 mW, top 933.9 mW (estimates, typical-only SRAM power) | a149c43, run 21 |
+| port-register skew | 5% of the period or 30 ps | engine 9.9 ps, top 6.3 ps (sign-off) | a149c43, run 21 |
+| DRC and LVS | clean | clean at both levels (DRC on the sign-off command's sample: 146 of 729 engine windows, 1,524 of 7,616 top windows) | a149c43, run 21 |
+| engine size (planned 28,000 instances) | corrected at first synthesis | 62,389 cells synthesized, 90,745 placed with taps and repair | a149c43, run 21 |
+| top size (planned 16,000 instances) | corrected at first synthesis | 42,602 cells synthesized, 63,468 placed | a149c43, run 21 |
+| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | a149c43, run 21 (`make scan-shift`) |
+| four-state reset checks | no unknown control output after reset | pass at both levels | a149c43, run 21 (`make xcheck-engine xcheck-cluster`) |
+| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | a149c43, run 21 |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20 | a149c43, run 21; top bench at bcb9285 |
+| equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
+| layer RC correlation | mean within 3%, 95% within 8% | engine -0.12%, 99.7%; top +3.26%, 87.5% | a149c43 layouts, run 21 (`make measure-rc`) |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 58.7%, 85.6% and 88.6% after placement, tree and global route; top 98.8%, 100.0% and 96.2% | a149c43 layouts, run 21 (`make measure-margins`) |
+| CI wall time | about 20 minutes | 16.5 minutes | a149c43 (`.ci/run`) |
 
-Run records and the table of runs are in `runs/`.
+Run records and the table of runs are in `runs/`. The per-layer RC table and its
+derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
+chip integration needs, with the hand-off views, in the Rhinoceros-DCMP Cluster
+Integration Notes. Both are in `doc/`.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README, tagged `v1.0`. Its layouts and
+figures come from the clean `make signoff SIGNOFF_OPTIONS=--record` run of commit
+a149c43 (run 21). The commits between a149c43 and the release change the cluster
+testbench, documents, records and the pending list, and the Makefile's order of the
+measurements; no RTL, constraint or layout script. The release verdicts of both
+levels (`signoff run signoff/NAME.toml --release`, on the layouts of run 21) are
+recorded in run 21 as they end.
+
+Open at release:
+
+- the top's all-modules mutant draw, 23 of 30 against 26. Four survivors change no
+  port output by reasoning on the RTL; two left every output and cycle count
+  unchanged in three probe sets each; one changes a byte past the payload end.
+- the top's RC correlation, held back by the input paths through hold delay cells.
+- the engine's stage margins, held back by hold buffers added after routing and by
+  the long last nets of the engine's output registers.
 
 ## Layout of the repository
 
@@ -86,10 +114,14 @@ The test command is
 which runs the model tests, the lock, design and bench checks of both levels, the
 engine's flow through detailed placement, the equivalence proof of its placed netlist
 against the RTL, the early sign-off run of each level and the floorplan and scan check.
-`.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level and
-runs the sign-off command, and `make help` lists the other targets.
+`.ci/run` installs what it needs and calls it. `make signoff` rebuilds both levels to
+GDS, the top's scripted change included, runs the sign-off command on both levels and
+then the project's own scripts (scan shift, four-state checks, Vt mix, port skew,
+stage margins, RC correlation and flat timing). In run 21 the layouts and both whole
+runs took 2 hours 21 minutes. `make views` writes the hand-off views into `build/handoff/`, `make
+route-pictures` draws the pictures, and `make help` lists the other targets.
 
 The project needs the machine's `signoff` command (the sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/README.rst`,
-Verilator, OpenROAD for pictures, KLayout for the GDS merge, the ASAP7 platform of
+Verilator, OpenROAD and ImageMagick for pictures, KLayout for the GDS merge, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3.11 with `tests/requirements.txt`.
