@@ -157,3 +157,20 @@ The following findings are not yet fully covered.
   five runs since commit 9065263. Exact cycle counts at the engine ports are
   asserted at a parse width of 8 only, at full input rate with ``out_ready``
   high.
+* Bytes outside ``out_keep`` and ``m_axis_tkeep`` are neither specified nor
+  checked, and the egress payload outputs other than ``m_axis_tlast`` are
+  unknown after reset until the first beat, which AXI4-Stream allows while
+  ``m_axis_tvalid`` is low.
+* The cluster bench's own guard checks (a last beat not taken in its cycle,
+  clear offsets not all reached, last beats that never meet at a merge node)
+  have not been seen to fail. No bench case shows that engine c goes first at
+  its merge node after reset, nor a parse error and an error last beat
+  recorded at one edge, since neither can be set up from the ports.
+* Run 17 put the cost of engine mutant 110 at one parse cycle a chunk. The
+  cycle-exact engine runs of commit 7a89ba2 found no difference at the ports
+  in any run, so that cost is not confirmed.
+* Run 21 puts 96.1 mW of the engine's workload power in its 16 SRAMs, about
+  6 mW each, against the 3 mW per macro that the grid and IR budgets assume.
+  Both figures rest on the typical-only SRAM view.
+* The handed-off SDC files source the sign-off command's port reference
+  script, so they are not standalone outside this machine.

@@ -518,7 +518,14 @@ The margins are checked as the specification states them. The 1,000 worst
 endpoints of each stage are timed again at sign-off, and 95% of them must
 land no worse than their stage slack less the margin. Run 16 of the run log
 found 99.6%, 99.2% and 100.0% in the engine and 99.3%, 100.0% and 98.6% at
-the top, after placement, the clock tree and global routing. The OCV derate
+the top, after placement, the clock tree and global routing, with the
+platform's estimation RC, which stood about 15% high. With the per-layer RC
+of section 8.2 the release run (run 21) found 98.8%, 100.0% and 96.2% at the
+top, but only 58.7%, 85.6% and 88.6% in the engine. There the estimate after
+global routing is unbiased, so the margins take the spread of the later
+steps alone: 4,043 hold buffers added after detailed routing, and the long
+last nets into the engine's output registers, which read up to twice the
+estimated slew at sign-off. The engine's margins are open. The OCV derate
 on the port paths, which count from the mean register arrival, grows with
 the top's insertion delay. With the LVT clock tree of run 08, about 800 ps
 deep, the top landed only 82.6% after placement and 49.8% after global
