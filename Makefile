@@ -224,6 +224,13 @@ define signoff_level
 signoff-$(1): views-$(1)
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_OPTIONS)
 
+# Constraints and taps before routing
+early-$(1): $(2)
+	$(SIGNOFF) run signoff/$(1).toml --early $(patsubst %.odb,%.def,$(subst place_detail,placed,$(2)))
+
+# Lock, design, bench, coverage and mutants
+lock-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).bench
 endef
 
 # The engine is judged early on its placed layout, the top on its
