@@ -117,5 +117,17 @@ level's own figure.
 =============
 
 The top's whole run at a149c43 has no timing result of its own, and its
-mutant figure predates the cluster bench of 9065263. The release runs
-(``--release``) are recorded in the README.
+mutant figure predates the cluster bench of 9065263.
+
+6 Release runs
+==============
+
+Both levels were run with ``--release`` on the layouts of this run, at
+bcb9285, each into a folder of its own. The engine's said::
+
+    PASS  mutants      2 of 2 items passed, 2602 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS dcmp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's release run was still in its DRC deck when this record was
+written. With its mutant draw open it cannot pass the release bars.

@@ -64,7 +64,7 @@ typical-only SRAM view, so those figures are estimates.
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
 | layer RC correlation | mean within 3%, 95% within 8% | engine -0.12%, 99.7%; top +3.26%, 87.5% | a149c43 layouts, run 21 (`make measure-rc`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 58.7%, 85.6% and 88.6% after placement, tree and global route; top 98.8%, 100.0% and 96.2% | a149c43 layouts, run 21 (`make measure-margins`) |
-| CI wall time | about 20 minutes | 16.5 minutes | a149c43 (`.ci/run`) |
+| CI wall time | about 20 minutes | 16.1 minutes | 9d7fe83 (`.ci/run`) |
 
 Run records and the table of runs are in `runs/`. The per-layer RC table and its
 derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
@@ -78,8 +78,13 @@ figures come from the clean `make signoff SIGNOFF_OPTIONS=--record` run of commi
 a149c43 (run 21). The commits between a149c43 and the release change the cluster
 testbench, documents, records and the pending list, and the Makefile's order of the
 measurements; no RTL, constraint or layout script. The release verdicts of both
-levels (`signoff run signoff/NAME.toml --release`, on the layouts of run 21) are
-recorded in run 21 as they end.
+levels (`signoff run signoff/NAME.toml --release`, on the layouts of run 21, at
+bcb9285) are given in the following table.
+
+| level | release verdict |
+|---|---|
+| dcmp_engine | SIGNOFF PASS, 28 checks, the record check included (43 minutes) |
+| dcmp_cluster | still running when this README was written; the top's mutant draw is open, so it cannot pass |
 
 Open at release:
 
