@@ -1194,12 +1194,16 @@ module cluster_tb;
   // Chunk whose payload ends 33 bytes into its last beat. It ends on a copy
   // with each size of offset field, or on elements short of a longer
   // preamble, after about `size` bytes of input.
+  // The lead literal steps through one beat of lengths, with new random
+  // elements each try, so that a seed finds a fitting payload.
   function automatic snappy_chunk last_beat_chunk(int ending, int size);
     snappy_chunk chunk;
     int lead;
-    lead = size;
+    int attempt;
+    attempt = 0;
     do begin
-      lead++;
+      lead = size + 1 + attempt % BEAT_BYTES;
+      attempt++;
       chunk = new(TYPE_COMPRESSED);
       chunk.literal(lead);
       chunk.copy($urandom_range(lead, 1), $urandom_range(64, 4), 2);
@@ -1212,7 +1216,7 @@ module cluster_tb;
       endcase
       if (ending >= 3) chunk.finish(chunk.produced.size() + $urandom_range(100, 1));
       else chunk.finish();
-    end while (chunk.payload.size() % BEAT_BYTES != 33 && lead < size + 200);
+    end while (chunk.payload.size() % BEAT_BYTES != 33 && attempt < 4096);
     if (chunk.payload.size() % BEAT_BYTES != 33) begin
       $display("BENCH FAIL");
       $fatal(1, "last beat probe: no payload length found");
