@@ -129,5 +129,25 @@ bcb9285, each into a folder of its own. The engine's said::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS dcmp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The top's release run was still in its DRC deck when this record was
-written. With its mutant draw open it cannot pass the release bars.
+The top's first release run was stopped by the machine's memory limit in its
+DRC deck, when its own process had grown to 20 GB beside the engine's
+release run and a CI run. Of the checks that it had finished, two failed.
+The mutant check stopped while the tool read the RTL::
+
+    ERROR mutants      0 of 1 items passed, 67 s
+            error run: Yosys cannot read the RTL: 1/1: $u_cluster_counters.error$59000
+
+The same check ran in the second release run and in the whole run, so the
+stop is the tool's and does not repeat every time. The gate-level runs
+failed the new streams run with ingress gaps at seed 2, at both netlists::
+
+    %Fatal: cluster_tb.sv:1218: Assertion failed in cluster_tb.last_beat_chunk: last beat probe: no payload length found
+
+That is a fault of the bench: the probe of commit 9065263 tried 200 lead
+lengths for a payload that ends 33 bytes into its last beat, and a seed can
+miss all of them. Commit 03a7bbb steps through one beat of lengths with new
+elements each try. The cluster bench then passed at seeds 2 and 3 in the
+RTL, and ``--only bench,gatesim`` on the same layout passed 24 of 24 items.
+A second release run of the top, at bcb9285 and so with the old probe, was
+started alone and was still in its DRC deck when this record was written.
+With its mutant draw open it cannot pass the release bars.

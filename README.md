@@ -84,7 +84,7 @@ bcb9285) are given in the following table.
 | level | release verdict |
 |---|---|
 | dcmp_engine | SIGNOFF PASS, 28 checks, the record check included (43 minutes) |
-| dcmp_cluster | still running when this README was written; the top's mutant draw is open, so it cannot pass |
+| dcmp_cluster | not passed. The first release run was stopped by the machine's memory limit in its DRC deck; the checks it had finished passed but two: its gate-level runs failed the new streams run with ingress gaps at seed 2 (a bench fault in the last-beat probe, mended at 03a7bbb, after which `--only bench,gatesim` passes 24 of 24 on the same layout), and the mutant check stopped in the tool's read of the RTL. A second release run at bcb9285 was still in its DRC deck at the time of writing. With the mutant draw open it cannot pass |
 
 Open at release:
 
