@@ -189,14 +189,16 @@ equiv-synth: $(EQUIV_DIR)/dcmp_engine_synth/equiv.sha
 
 # Each level's database, DEF, GDS, LEF, Liberty by corner, netlist, SPEF and
 # SDC by mode. The kit has one set of extraction rules, so one SPEF serves
-# every corner.
+# every corner. Beside the committed SDC, each mode has one written from the
+# routed layout at each sign-off corner, with the port delays resolved.
 VIEW_CORNERS := slow typical fast
 
 # view_files: level
 view_files = $(call final_dir,$(1))/final.odb $(call final_dir,$(1))/final.def \
   $(call final_dir,$(1))/final.gds $(call final_dir,$(1))/final.v $(call final_dir,$(1))/final.spef \
   $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) \
-  $(SDC_DIR)/$(1).sdc $(SDC_DIR)/$(1)_shift.sdc
+  $(SDC_DIR)/$(1).sdc $(SDC_DIR)/$(1)_shift.sdc \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 
 define handoff_level
 $(HANDOFF_DIR)/$(1)/handoff.sha: $(call view_files,$(1))

@@ -172,5 +172,7 @@ The following findings are not yet fully covered.
 * Run 21 puts 96.1 mW of the engine's workload power in its 16 SRAMs, about
   6 mW each, against the 3 mW per macro that the grid and IR budgets assume.
   Both figures rest on the typical-only SRAM view.
-* The handed-off SDC files source the sign-off command's port reference
-  script, so they are not standalone outside this machine.
+* The repository's SDC files source the sign-off environment's port reference
+  script. The hand-off adds resolved SDC files for each mode and sign-off
+  corner that read alone, but they hold the reference registers of one
+  layout and must be written again for any other.

@@ -294,6 +294,11 @@ netlist    ``final.v``                   ``build/pnr/dcmp_cluster_eco/final.v`` 
 SPEF       ``final.spef``                ``build/pnr/dcmp_cluster_eco/final.spef``    one extraction of the final database
 SDC        ``dcmp_cluster.sdc``,         ``constraints/``                             the repository, ``func`` and ``shift``
            ``dcmp_cluster_shift.sdc``
+resolved   ``dcmp_cluster_func_*.sdc``,  ``build/views/dcmp_cluster/``                the repository's SDC of the mode, read on
+SDC        ``dcmp_cluster_shift_*.sdc``                                               the final database and SPEF at one corner
+           (``*`` is ``slow`` or                                                      (slow or fast) with the engine's view of
+           ``fast``)                                                                  that corner, and written with every port
+                                                                                      delay resolved
 database   ``final.odb``, ``final.def``  ``build/pnr/dcmp_cluster_eco/final.odb``     the routed database
                                          and ``final.def``                            ``build/pnr/dcmp_cluster/final.odb`` after
                                                                                       the scripted change of
@@ -310,7 +315,20 @@ The kit has one set of extraction rules, so the SPEF of each level is one
 extraction that serves every corner. The Liberty views of all three corners
 are timed on it. The scripts are ``flow/lib/finish.tcl`` (database, netlist
 and SPEF), ``flow/lib/eco.tcl`` (the same for the cluster after its change),
-``flow/lib/views.tcl`` (LEF and Liberty) and ``flow/lib/gds_merge.py`` (GDS).
+``flow/lib/views.tcl`` (LEF and Liberty), ``flow/lib/handoff_sdc.tcl``
+(resolved SDC) and ``flow/lib/gds_merge.py`` (GDS).
+
+The repository's SDC is the source for the flow and for sign-off. Its port
+budgets count from the register whose clock arrival is nearest the mean of
+the tree, which a script of the sign-off environment finds on the layout, so
+the file cannot be read without that script. The resolved SDC names that
+register as the reference pin of every port delay and can be read alone. Its
+header names the source, the database, the corner and the units (ps and fF).
+The register can differ between the slow and the fast corner, so each corner
+has its own file. On the layouts of release 1.0, the slow-corner files of
+both levels and the cluster's ``func`` file of the fast corner gave the same
+worst setup and hold slack as the repository's SDC at their corner. The
+other fast-corner files were written but not compared.
 
 11 Estimates
 ============

@@ -53,10 +53,13 @@ $(VIEWS_DIR)/$(1)/$(1).lef: $(call final_dir,$(1))/final.odb $(FLOW_DIR)/lib/vie
 	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1).lef.log)
 
 $(foreach corner,slow typical fast,$(eval $(call view_corner,$(1),$(corner))))
+$(foreach corner,slow fast,$(eval $(call view_sdc,$(1),func,$(SDC_DIR)/$(1).sdc,$(corner))))
+$(foreach corner,slow fast,$(eval $(call view_sdc,$(1),shift,$(SDC_DIR)/$(1)_shift.sdc,$(corner))))
 
 .PHONY: route-$(1) views-files-$(1)
 route-$(1): $(PNR_DIR)/$(1)/final.gds
-views-files-$(1): $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib)
+views-files-$(1): $(VIEWS_DIR)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 $(foreach stage,$(ROUTE_STAGES),$(eval .PHONY: pnr-$(1)-$(stage))$(eval pnr-$(1)-$(stage): $(PNR_DIR)/$(1)/$(stage).sha))
 endef
 
@@ -98,6 +101,21 @@ $(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(call final_dir,$(1))/final.odb $(call final_d
 	VIEW=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR)/$(1)) $(call pnr_env,$(1)) STAGE_DIR=$(abspath $(call final_dir,$(1))) \
 	  $(if $(call block_views,$(1),$(2)),BLOCK_VIEWS="$(abspath $(call block_views,$(1),$(2)))") \
 	  $(call route_run,$(FLOW_DIR)/lib/views.tcl,$(VIEWS_DIR)/$(1)/$(1)_$(2).log)
+endef
+
+# view_sdc: block, mode, committed constraints, corner. The constraints are
+# read on the routed layout at one corner and written with every port delay
+# resolved. Each corner has its own file, because the register nearest the
+# mean clock arrival can differ between corners.
+define view_sdc
+$(VIEWS_DIR)/$(1)/$(1)_$(2)_$(4).sdc: $(call final_dir,$(1))/final.odb $(call final_dir,$(1))/final.spef $(3) \
+  $(FLOW_DIR)/lib/handoff_sdc.tcl $(TECH_DIR)/lib_$(4).txt $(call block_views,$(1),$(4))
+	@mkdir -p $$(@D)
+	$(call pnr_env,$(1)) STAGE_DIR=$(abspath $(call final_dir,$(1))) SDC_FILE=$(abspath $(3)) VIEW_CORNER=$(4) \
+	  HANDOFF_SDC=$(abspath $(VIEWS_DIR)/$(1)/$(1)_$(2)_$(4).sdc) \
+	  $(if $(call block_views,$(1),$(4)),BLOCK_VIEWS="$(abspath $(call block_views,$(1),$(4)))") \
+	  $(call route_run,$(FLOW_DIR)/lib/handoff_sdc.tcl,$(VIEWS_DIR)/$(1)/$(1)_$(2)_$(4).sdc.log) && \
+	  $(call pnr_check_log,$(VIEWS_DIR)/$(1)/$(1)_$(2)_$(4).sdc.log)
 endef
 
 # ----------------------------------------------------------------------
