@@ -1097,7 +1097,7 @@ module cluster_tb;
   task automatic run_cases(int repeats = 1);
     string list;
     string name;
-    if (!$value$plusargs("cases=%s", list)) return;
+    if (!$value$plusargs("cases=%s", list)) fail("no +cases given");
     void'($value$plusargs("packets=%d", case_packet_limit));
     name = "";
     for (int index = 0; index <= list.len(); index++) begin
@@ -1218,6 +1218,7 @@ module cluster_tb;
       else chunk.finish();
     end while (chunk.payload.size() % BEAT_BYTES != 33 && attempt < 4096);
     if (chunk.payload.size() % BEAT_BYTES != 33) begin
+      $display("[%0d] %s: last beat probe: no payload length found", cycle, test_name);
       $display("BENCH FAIL");
       $fatal(1, "last beat probe: no payload length found");
     end
@@ -2095,6 +2096,7 @@ module cluster_tb;
         if (response !== OKAY) fail($sformatf("write of %02h at a hardware update: response %b", address, response));
         while (cycle <= ready_release_cycle || ingress_queue.size() > 0) @(negedge core_clk);
         if (egress_last_cycle != ready_release_cycle) fail("write at a hardware update: last beat not taken in its cycle");
+        if (ingress_last_cycle != ready_release_cycle) fail("write at a hardware update: ingress beat not taken in its cycle");
         ready_mode = 0;
         repeat (COUNT_LAG + 4) @(negedge core_clk);
         what = $sformatf("write of %02h with the updates %0d cycles after the address", address, delay);
@@ -2127,12 +2129,17 @@ module cluster_tb;
       hold_error_beat();
       phase = (offset + 4) % 2;
       csr_point();
-      pin_cycle = cycle + ((phase == 0) ? 2 : 1);
+      pin_cycle = cycle + ((phase == 0) ? 6 : 5);
       ready_release_cycle = pin_cycle + offset;
       ready_mode = 4;
       hold_padding_beat(pin_cycle + offset);
+      csr_point();
+      csr_point();
       core_reset(CORE_RESET_CYCLES, phase);
       if (core_reset_start != pin_cycle) fail("core reset against a count: pin fell in another cycle");
+      if (offset < 0 && (egress_last_cycle != ready_release_cycle || ingress_last_cycle != ready_release_cycle)) begin
+        fail($sformatf("core reset against a count: beats taken in cycles %0d and %0d, not %0d", egress_last_cycle, ingress_last_cycle, ready_release_cycle));
+      end
       ready_mode = 0;
       ingress_hold_until = 0;
       $display("meet: core reset pin low at cycle %0d, last beat offered for cycle %0d", core_reset_start, ready_release_cycle);
