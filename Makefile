@@ -133,6 +133,7 @@ include $(FLOW_DIR)/route.mk
 CHECKS_DIR := checks
 include $(CHECKS_DIR)/measure.mk
 include $(CHECKS_DIR)/scan.mk
+include $(CHECKS_DIR)/mutants.mk
 
 # ======================================================================
 # Equivalence
@@ -271,6 +272,7 @@ ci: model-test $(foreach level,$(LEVELS),lock-$(level))
 	$(MAKE) early-dcmp_engine early-dcmp_cluster
 	$(MAKE) pnr-check
 	$(MAKE) xcheck-engine xcheck-cluster
+	$(MAKE) -j 4 mutant-proofs
 
 # Reference model against the Snappy library, and the case files against
 # a fresh run of their generator
