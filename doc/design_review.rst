@@ -161,11 +161,17 @@ The following findings are not yet fully covered.
   checked, and the egress payload outputs other than ``m_axis_tlast`` are
   unknown after reset until the first beat, which AXI4-Stream allows while
   ``m_axis_tvalid`` is low.
-* The cluster bench's own guard checks (a last beat not taken in its cycle,
-  clear offsets not all reached, last beats that never meet at a merge node)
-  have not been seen to fail. No bench case shows that engine c goes first at
-  its merge node after reset, nor a parse error and an error last beat
-  recorded at one edge, since neither can be set up from the ports.
+* The cluster bench's guard checks were each seen to fail in a scratch copy
+  of the bench (run 22), but only at one simulator seed, since the bench
+  runner passes no seed to Verilator. The merge guard sees two last beats
+  leave one after the other, which shows a meeting at the merge node but
+  does not prove it. No bench case shows that engine c goes first at its
+  merge node after reset, nor a parse error and an error last beat recorded
+  at one edge, since neither can be set up from the ports.
+* The proofs of the top's mutants 0, 3 and 15 hold the window copy count at
+  16 and find their cells by source position, so an RTL edit there makes
+  them fail until they are updated. Mutant 10 is proved only under the
+  credit rule, in a 42-minute run whose bad variant ended undecided.
 * Run 17 put the cost of engine mutant 110 at one parse cycle a chunk. The
   cycle-exact engine runs of commit 7a89ba2 found no difference at the ports
   in any run, so that cost is not confirmed.

@@ -50,6 +50,9 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                                                +45.0 ps            +6.4 ps
 21 engine release run              a149c43          routed, whole sign-off run +22.4 ps  0 ps      +7.3 ps  not read 0       90,745 cells, 52.71%
 21 top release run                 a149c43, bcb9285 ECO, whole sign-off run    +4.8 ps   0 ps      +4.2 ps  not read 0       63,468 cells, 2.074 m wire
+22 top release verdict             a149c43, 0dd1874 ECO, release run           +4.8 ps   0 ps      +4.2 ps  not read 0       fails on mutants alone
+22 closure trials                  not committed    routed, timing runs        +8.9 to   not run   -3.75 to not read not run engine B1-B3, top 1 and 3
+                                                                               +44.7 ps            +5.7 ps
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -103,4 +106,5 @@ Run 18, Capacitance Trial        RC correlation with the estimation capacitance 
 Run 19, Top Whole Sign-off       the top's first whole run to the end, and its recorded figures
 Run 20, Per-Layer RC Trials      RC from the extraction rules, and the trial builds that set it
 Run 21, Release Run              both levels rebuilt and signed off from one clone, and measured
+Run 22, Release Verdict, Proofs  the top's release verdict, mutant proofs, bench guards, trials
 ================================ ==============================================================

@@ -25,7 +25,10 @@ run says SIGNOFF PASS: setup +22.4 ps, hold +7.3 ps, DRC and LVS clean, IR drop 
 Every check of the top passes on its release layout but one: setup +4.8 ps, hold
 +4.2 ps, DRC and LVS clean, IR drop 0.59%, the engine views and the level check
 included. The top's all-modules mutant draw catches 23 of 30 against a bar of 26, so
-the top's verdict is open. Two of the project's own targets are missed: the top's RC
+the top's release run says SIGNOFF FAIL on that check alone (run 22). The sign-off
+command does not try to prove survivors equivalent at this size. The project's own
+proofs (`make mutant-proofs`) show that three of the survivors change no output, which
+would make the draw 23 of 27 (85.2%, bar 85%). That row is open with a `tool:` reason. Two of the project's own targets are missed: the top's RC
 correlation (+3.26% mean error, 87.5% of paths within 8%) and the engine's stage
 margins (58.7%, 85.6% and 88.6% against 95%). Each open item, with its cause, stands
 in `signoff/pending`, and the release section below lists them.
@@ -39,7 +42,7 @@ typical-only SRAM view, so those figures are estimates.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | a149c43, run 21 (`signoff run signoff/dcmp_engine.toml`) |
-| top sign-off | SIGNOFF PASS | open: every check passes but the mutant draw | a149c43 layout, run 21 (whole run, and its timing checks again at bcb9285) |
+| top sign-off | SIGNOFF PASS | open: SIGNOFF FAIL at release on the mutant draw alone, 28 checks passed | a149c43 layout, run 22 (`--release` at 0dd1874) |
 | engine setup slack, SS, every mode | 0 ps | +22.4 ps | a149c43, run 21 |
 | engine hold slack, SS, TT and FF | 0 ps | +7.3 ps (FF) | a149c43, run 21 |
 | top setup slack, SS | 0 ps | +4.8 ps (`m_axis_tready` to the egress read pointer) | a149c43 layout, run 21 |
@@ -60,7 +63,7 @@ typical-only SRAM view, so those figures are estimates.
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | a149c43, run 21 (`make scan-shift`) |
 | four-state reset checks | no unknown control output after reset | pass at both levels | a149c43, run 21 (`make xcheck-engine xcheck-cluster`) |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.3% and 98.7% | a149c43, run 21 |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20 | a149c43, run 21; top bench at bcb9285 |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | a149c43, run 21; top at 0dd1874 and c43a599, run 22 (`make mutant-proofs` at 68738a4) |
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
 | layer RC correlation | mean within 3%, 95% within 8% | engine -0.12%, 99.7%; top +3.26%, 87.5% | a149c43 layouts, run 21 (`make measure-rc`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 58.7%, 85.6% and 88.6% after placement, tree and global route; top 98.8%, 100.0% and 96.2% | a149c43 layouts, run 21 (`make measure-margins`) |
@@ -77,23 +80,31 @@ Release 1.0 is the commit that carries this README, tagged `v1.0`. Its layouts a
 figures come from the clean `make signoff SIGNOFF_OPTIONS=--record` run of commit
 a149c43 (run 21). The commits between a149c43 and the release change the cluster
 testbench, documents, records and the pending list, and the Makefile's order of the
-measurements; no RTL, constraint or layout script. The release verdicts of both
+measurements; no RTL, constraint or layout script. The commits after the tag add the release verdict of
+the top and the closure trials (run 22), the mutant proofs, a cluster bench fix and
+the resolved hand-off SDC files. They change no RTL, constraint or layout script, so the
+layouts and figures of run 21 stand for them. The release verdicts of both
 levels (`signoff run signoff/NAME.toml --release`, on the layouts of run 21, at
 bcb9285) are given in the following table.
 
 | level | release verdict |
 |---|---|
 | dcmp_engine | SIGNOFF PASS, 28 checks, the record check included (43 minutes) |
-| dcmp_cluster | not passed. The first release run was stopped by the machine's memory limit in its DRC deck; the checks it had finished passed but two: its gate-level runs failed the new streams run with ingress gaps at seed 2 (a bench fault in the last-beat probe, mended at 03a7bbb, after which `--only bench,gatesim` passes 24 of 24 on the same layout), and the mutant check stopped in the tool's read of the RTL. A second release run at bcb9285 was still in its DRC deck at the time of writing. With the mutant draw open it cannot pass |
+| dcmp_cluster | SIGNOFF FAIL: 28 passed, failed: mutants (23 of 30 against 26), at 0dd1874 on the layouts of run 21, alone on 8 cores (run 22). Gate-level runs pass 24 of 24 with the mended last-beat probe. An earlier release run was stopped by the machine's memory limit, and another ended with the session |
 
 Open at release:
 
-- the top's all-modules mutant draw, 23 of 30 against 26. Four survivors change no
-  port output by reasoning on the RTL; two left every output and cycle count
-  unchanged in three probe sets each; one changes a byte past the payload end.
-- the top's RC correlation, held back by the input paths through hold delay cells.
-- the engine's stage margins, held back by hold buffers added after routing and by
-  the long last nets of the engine's output registers.
+- the top's all-modules mutant draw, 23 of 30 against 26. Survivors 0, 3 and 15 are
+  proved equivalent by `make mutant-proofs`, which the sign-off command cannot do at
+  this size (a `tool:` row). Survivor 10 was proved only under an input rule, and 25
+  changes a byte past the payload end; two survivors (4 and 13) left every output and
+  cycle count unchanged in three probe sets each.
+- the top's RC correlation, held back by ingress port buffers that hold repair turns
+  into weak delay cells on long edge wires. A trial that kept their size read +2.04%
+  and 94.6% with hold at +1.7 ps, and was not kept (run 22).
+- the engine's stage margins, held back mainly by the long last nets of the engine's
+  output registers, which the router takes on M3 with many vias. The best trial read
+  93.2%, 98.2% and 91.1% and was not kept (run 22).
 
 ## Layout of the repository
 
@@ -118,15 +129,17 @@ The test command is
 
 which runs the model tests, the lock, design and bench checks of both levels, the
 engine's flow through detailed placement, the equivalence proof of its placed netlist
-against the RTL, the early sign-off run of each level and the floorplan and scan check.
+against the RTL, the early sign-off run of each level, the floorplan and scan check,
+the four-state checks and the proofs of the equivalent top mutants.
 `.ci/run` installs what it needs and calls it. `make signoff` rebuilds both levels to
 GDS, the top's scripted change included, runs the sign-off command on both levels and
 then the project's own scripts (scan shift, four-state checks, Vt mix, port skew,
 stage margins, RC correlation and flat timing). In run 21 the layouts and both whole
-runs took 2 hours 21 minutes. `make views` writes the hand-off views into `build/handoff/`, `make
+runs took 2 hours 21 minutes. `make views` writes the hand-off views into `build/handoff/`, with an SDC for each mode
+and sign-off corner whose port delays are resolved, `make
 route-pictures` draws the pictures, and `make help` lists the other targets.
 
 The project needs the machine's `signoff` command (the sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/README.rst`,
-Verilator, OpenROAD and ImageMagick for pictures, KLayout for the GDS merge, the ASAP7 platform of
+Verilator, OpenROAD and ImageMagick for pictures, Yosys and SymbiYosys for the mutant proofs, KLayout for the GDS merge, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3.11 with `tests/requirements.txt`.
