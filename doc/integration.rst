@@ -117,10 +117,10 @@ are estimates.
 =========================== ======================================== ========
 figure                      value                                    run
 =========================== ======================================== ========
-static IR drop, engine      0.25%                                    12
-static IR drop, top         0.544% on ``VDD``, 0.498% on ``VSS``     19
-engine power, workload      111.7 mW, of which 96.1 mW in the SRAMs  12
-cluster power, workload, TT 934.9 mW, of which 894.8 mW in engines   19
+static IR drop, engine      0.252% on ``VDD``, 0.243% on ``VSS``     21
+static IR drop, top         0.593% on ``VDD``, 0.439% on ``VSS``     21
+engine power, workload      111.4 mW, of which 96.1 mW in the SRAMs  21
+cluster power, workload, TT 933.9 mW, of which 894.8 mW in engines   21
 =========================== ======================================== ========
 
 5 Clocks
