@@ -8,6 +8,9 @@ ROUTE_THREADS ?= 8
 # with this option of its own.
 ROUTE_CLOCK_SKEW := -latency_as_skew
 
+# The router's own command that keeps chosen nets to a range of layers
+ROUTE_NET_LAYERS := $(abspath $(TOOLS_DIR)/pnr/net_layers.tcl)
+
 # route_run: script, log
-route_run = CLOCK_SKEW_OPTIONS='$(ROUTE_CLOCK_SKEW)' \
+route_run = CLOCK_SKEW_OPTIONS='$(ROUTE_CLOCK_SKEW)' NET_LAYERS_SCRIPT=$(ROUTE_NET_LAYERS) \
   $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
