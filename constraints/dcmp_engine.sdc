@@ -12,6 +12,15 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
+# Before the tree is built, setup holds 30 ps more for what the tree and
+# the hold delay cells take later: on the layout of the closure trial B3
+# (run 22), sign-off read the 1,000 worst endpoints 28 ps below their
+# placement estimate at the median. Once the tree is built, and at
+# sign-off, the uncertainty above stands alone.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_uncertainty -setup [expr {28 + 30}] [get_clocks core_clk]
+}
+
 # ======================================================================
 # Mode
 # ======================================================================

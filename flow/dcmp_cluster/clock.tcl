@@ -22,6 +22,16 @@ set follow_tolerance     10.0
 # engines.
 set hold_margin          5.0
 
+# The ingress ports' buffers keep their size in hold repair, which puts
+# delay cells in behind them instead. Sized into a delay cell, an ingress
+# port buffer drives its tens of micrometres of wire along the west edge
+# with the weakest drive, so that its delay rests on a wire capacitance
+# that the global routes put up to 40% above the extraction (run 22). The
+# egress ready input is left to the repair: its paths to the read pointer
+# meet setup and hold in a narrow window, and a kept buffer there left
+# hold 0.8 ps short in flat timing at the fast corner.
+set hold_keeps_port_buffers {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}
+
 # On extracted wires the sign-off extraction read hold up to 6 ps worse
 # than the router's own at endpoints under 15 ps, so the repair on
 # routed wires keeps 8 ps in hand.

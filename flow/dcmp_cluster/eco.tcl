@@ -2,10 +2,10 @@
 # eco.tcl    Cluster top change on its routed database
 # ----------------------------------------------------------------------
 
-# The sign-off extraction reads the egress ready paths up to 6 ps slower
+# The sign-off extraction reads the egress ready paths up to 12 ps slower
 # than the router's, so endpoints within this margin at the slow corner
 # get faster cells.
-set eco_setup_margin 10.0
+set eco_setup_margin 14.0
 set eco_path_count   200
 
 # Flavours from slowest to fastest, by the kit's name suffix
@@ -77,6 +77,103 @@ foreach eco_path $eco_paths {
   }
 }
 puts "eco: $swapped cells take a faster flavour"
+
+# ----------------------------------------------------------------------
+# Longer delay cells, same place
+# ----------------------------------------------------------------------
+# The egress ready input reaches the output queue's pointer and count
+# registers in a narrow window: its 609 ps input budget leaves little for
+# setup, its 0 ps minimum needs delay cells for hold, and each side loses
+# 5% of the clock latency to the derates, with no common path credited
+# to the port's reference pin. Flat timing with the engines reads hold
+# on these registers up to 3 ps worse than the top alone. So each endpoint
+# under eco_hold_target at the fast corner takes the next longer delay
+# cell, or a slower flavour, on the cells that drive it alone, from its
+# D pin back (a plain buffer steps to the shortest delay cell), one step
+# at a time, where its setup slack stays at eco_hold_setup_floor or above
+# and the design's worst hold does not fall. The router reads setup on
+# these paths up to 12 ps better than sign-off (17.1 against 5.8 ps on the
+# layout of run 23 before this step), so the floor keeps 18 ps here.
+set eco_hold_target      6.0
+set eco_hold_setup_floor 18.0
+set delay_steps     {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+proc longer_delay_master {name} {
+  foreach suffix $::flavour_order {
+    if {![string match *$suffix $name]} continue
+    set base [string range $name 0 end-[string length $suffix]]
+    set position [lsearch $::delay_steps $base]
+    if {$position < 0 && [string match BUFx* $base]} {
+      # A plain buffer that hold repair put in steps to the shortest delay cell
+      set position -1
+    } elseif {$position < 0 || $position == [llength $::delay_steps] - 1} {
+      return ""
+    }
+    set longer [[ord::get_db] findMaster [lindex $::delay_steps [expr {$position + 1}]]$suffix]
+    return [expr {$longer eq "NULL" ? "" : $longer}]
+  }
+  return ""
+}
+
+proc endpoint_hold_ps {pin} {
+  get_property $pin slack_min
+}
+
+proc slower_flavour_master {name} {
+  set order $::flavour_order
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set suffix [lindex $order $position]
+    if {[string match *$suffix $name]} {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $suffix]][lindex $order [expr {$position - 1}]]]
+      return [expr {$slower eq "NULL" ? "" : $slower}]
+    }
+  }
+  return ""
+}
+
+# Cells that drive this endpoint alone, from its D pin back
+proc private_cells {path} {
+  set cells {}
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  return $cells
+}
+
+set lengthened 0
+set hold_paths [find_timing_paths -path_delay min -scene fast -group_path_count $eco_path_count \
+  -endpoint_path_count 1 -slack_max $eco_hold_target]
+puts "eco: [llength $hold_paths] endpoints under $eco_hold_target ps of hold at the fast corner"
+foreach hold_path $hold_paths {
+  set hold_endpoint [get_property $hold_path endpoint]
+  foreach cell [private_cells $hold_path] {
+    while {[endpoint_hold_ps $hold_endpoint] < $eco_hold_target} {
+      set old_master [$cell getMaster]
+      set step [longer_delay_master [$old_master getName]]
+      if {$step eq ""} {
+        set step [slower_flavour_master [$old_master getName]]
+      }
+      if {$step eq ""} break
+      set hold_before [endpoint_hold_ps $hold_endpoint]
+      set worst_before [worst_hold_ps]
+      $cell swapMaster $step
+      if {[endpoint_setup_ps $hold_endpoint] < $eco_hold_setup_floor ||
+          [endpoint_hold_ps $hold_endpoint] <= $hold_before || [worst_hold_ps] < $worst_before} {
+        $cell swapMaster $old_master
+        break
+      }
+      incr lengthened
+      puts "eco: [$cell getName] [$old_master getName] -> [$step getName],\
+        hold [format %.2f $hold_before] -> [format %.2f [endpoint_hold_ps $hold_endpoint]] ps"
+    }
+  }
+}
+puts "eco: $lengthened cells take a longer delay or a slower flavour"
 puts "eco: worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
   worst hold [format %.2f [worst_hold_ps]] ps"
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_ends.rpt

@@ -67,6 +67,12 @@ set place_density       0.60
 set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R
 
+# Output port buffers move beside the logic that drives them. Left at the
+# pin, an egress buffer is reached by a weak multiplexer over about 40 um
+# (run 22). Input port buffers stay at their pins: moved inward, they
+# left 58 ingress endpoints short of hold at sign-off.
+set port_buffers_at_logic output
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

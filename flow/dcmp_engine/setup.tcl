@@ -51,6 +51,15 @@ set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# Nets longer than this, by the box of their pins, whose slack after the
+# tree is under the slack limit, are routed on the upper layers alone
+set long_net_length     60.0
+set long_net_slack      150.0
+set long_net_layers     M4-M6
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 set scan_chains         8

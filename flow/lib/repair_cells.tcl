@@ -21,12 +21,44 @@ foreach cell [get_lib_cells *] {
 set delay_names [lsort -unique [lmap cell $delay_cells {get_name $cell}]]
 set_dont_use $delay_cells
 
+# Hold repair keeps hold_setup_margin of setup slack, so that the delay
+# cells it adds after each estimate do not take the slack that the stage
+# margins count on. A level that sets none keeps nothing.
+if {![info exists hold_setup_margin]} {
+  set hold_setup_margin 0.0
+}
+
 proc repair_hold {margin} {
   unset_dont_use $::delay_cells
   set_dont_use $::other_buffers
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set kept {}
+  if {[info exists ::hold_keeps_port_buffers] && [llength $::hold_keeps_port_buffers]} {
+    set kept [input_port_buffers $::hold_keeps_port_buffers]
+    set_dont_touch $kept
+    puts "hold repair: [llength $kept] port buffers keep their size"
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin -hold_missed_only
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
   unset_dont_use $::other_buffers
   set_dont_use $::delay_cells
+}
+
+# Buffers driven straight from the named input ports
+proc input_port_buffers {names} {
+  set buffers {}
+  foreach port [get_ports -quiet -filter "direction == input" $names] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend buffers $cell
+      }
+    }
+  }
+  return $buffers
 }
 
 # Delay cells of the design, and those in front of macro inputs

@@ -14,12 +14,45 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------
+# Long late nets
+# ----------------------------------------------------------------------
+# Long nets on late paths are kept to the upper layers that the level
+# names. Left free, such a net of about 100 um through a macro channel was
+# routed mostly on M3 and jogged between its tracks with a via every one
+# or two microns, so its extracted resistance was about twice the
+# global-route estimate. A level without these settings routes every net
+# on all its layers.
+if {[info exists long_net_length]} {
+  source $::env(NET_LAYERS_SCRIPT)
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) < $long_net_length} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property [get_pins $name] slack_max]
+      if {$slack ne "" && $slack < $long_net_slack} {
+        lappend long_nets [get_nets -of_objects [get_pins $name]]
+      }
+    }
+  }
+  puts "long late nets kept to $long_net_layers: [llength $long_nets]"
+  keep_nets_on_layers $long_nets $long_net_layers
+}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 # The layers keep their whole capacity. The routes end with no overflow,
 # and detailed routing closes on them without a reserve.
-set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $report_dir/route_global_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------
