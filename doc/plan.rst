@@ -525,7 +525,17 @@ top, but only 58.7%, 85.6% and 88.6% in the engine. There the estimate after
 global routing is unbiased, so the margins take the spread of the later
 steps alone: 4,043 hold buffers added after detailed routing, and the long
 last nets into the engine's output registers, which read up to twice the
-estimated slew at sign-off. The engine's margins are open. The OCV derate
+estimated slew at sign-off.
+
+Three engine settings answer these causes. Before the tree is built, the
+engine's setup uncertainty holds 30 ps more, the median by which sign-off
+read the worst endpoints below their placement estimate in a trial build
+(run 22). Hold repair before detailed routing keeps 16 ps, the routed
+margin of 12 ps and 4 ps for the spread of the global-route estimate, so
+that the repair on routed wires finds few endpoints left, and every hold
+repair keeps 30 ps of setup slack. Long nets on late paths are routed on M4
+to M6 alone. The route-stage margin still misses on long nets through the
+macro channels, whose detailed routes jog round their neighbours (run 23). The OCV derate
 on the port paths, which count from the mean register arrival, grows with
 the top's insertion delay. With the LVT clock tree of run 08, about 800 ps
 deep, the top landed only 82.6% after placement and 49.8% after global

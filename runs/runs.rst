@@ -53,6 +53,10 @@ engine mutants                     not recorded     mutants, control draw 12   n
 22 top release verdict             a149c43, 0dd1874 ECO, release run           +4.8 ps   0 ps      +4.2 ps  not read 0       fails on mutants alone
 22 closure trials                  not committed    routed, timing runs        +8.9 to   not run   -3.75 to not read not run engine B1-B3, top 1 and 3
                                                                                +44.7 ps            +5.7 ps
+23 closure trials                  not committed    routed, timing runs        -104.7 to not run   +1.8 to  not read not run engine E1-E8, top T1-T4
+                                                                               +36.7 ps            +9.9 ps
+23 engine clean run                5104692          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
+23 top clean run                   5104692          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -107,4 +111,5 @@ Run 19, Top Whole Sign-off       the top's first whole run to the end, and its r
 Run 20, Per-Layer RC Trials      RC from the extraction rules, and the trial builds that set it
 Run 21, Release Run              both levels rebuilt and signed off from one clone, and measured
 Run 22, Release Verdict, Proofs  the top's release verdict, mutant proofs, bench guards, trials
+Run 23, Closure Trials and Run   engine and top trials, mutant 25 probes, the clean run of 5104692
 ================================ ==============================================================
