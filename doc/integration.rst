@@ -117,11 +117,15 @@ are estimates.
 =========================== ======================================== ========
 figure                      value                                    run
 =========================== ======================================== ========
-static IR drop, engine      0.252% on ``VDD``, 0.243% on ``VSS``     21
-static IR drop, top         0.593% on ``VDD``, 0.439% on ``VSS``     21
-engine power, workload      111.4 mW, of which 96.1 mW in the SRAMs  21
-cluster power, workload, TT 933.9 mW, of which 894.8 mW in engines   21
+static IR drop, engine      0.222% on ``VDD``, 0.257% on ``VSS``     23
+static IR drop, top         0.581% on ``VDD``, 0.478% on ``VSS``     23
+engine power, workload      112.0 mW                                 23
+cluster power, workload, TT 933.8 mW                                 23
 =========================== ======================================== ========
+
+On the layouts of run 21, 96.1 mW of the engine's 111.4 mW lay in its SRAMs,
+and 894.8 mW of the cluster's 933.9 mW in the engines. That split was not
+taken again in run 23.
 
 5 Clocks
 ========
