@@ -157,6 +157,11 @@ failed on the engine after global routing, so the make target ended with
 status 2. The top's mutant draw stays open with its ``tool:`` reason, and
 ``make mutant-proofs`` still replaces survivors 0, 3 and 15 (23 of 27).
 
+The engine's release run (``signoff run signoff/dcmp_engine.toml
+--release``) on the same layout, in the same clone, said::
+
+    SIGNOFF PASS dcmp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 4 Not checked
 =============
 

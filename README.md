@@ -80,9 +80,10 @@ Integration Notes. Both are in `doc/`.
 The layouts and figures above come from run 23 at commit 5104692. The commits after it
 change documents, records and the pending list only. Release 1.0 (tag `v1.0`, commit
 a149c43, run 21) is the earlier release; its engine's release run said SIGNOFF PASS
-and its top's SIGNOFF FAIL on the mutant draw alone (run 22). The engine's release
-run on the layouts of run 23 is given in run 23 of the run log. The top's release run
-(about two and a half hours, alone on the machine) was not repeated on them.
+and its top's SIGNOFF FAIL on the mutant draw alone (run 22). On the layouts of run 23
+the engine's release run (`signoff run signoff/dcmp_engine.toml --release`) says SIGNOFF
+PASS with 28 checks. The top's release run (about two and a half hours, alone on the
+machine) was not repeated on them.
 
 Open:
 
