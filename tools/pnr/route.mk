@@ -13,4 +13,4 @@ ROUTE_NET_LAYERS := $(abspath $(TOOLS_DIR)/pnr/net_layers.tcl)
 
 # route_run: script, log
 route_run = CLOCK_SKEW_OPTIONS='$(ROUTE_CLOCK_SKEW)' NET_LAYERS_SCRIPT=$(ROUTE_NET_LAYERS) \
-  $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+  ESTIMATE_RULES_SCRIPT=$(PNR_ESTIMATE_RULES) $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
