@@ -55,7 +55,8 @@ install_changed = { cmp -s $(1) $(2) || cp $(1) $(2); }
 # ======================================================================
 
 TECH_OUTPUTS := lef.txt gds.txt lib_slow.txt lib_typical.txt lib_fast.txt dont_use.txt \
-                dont_use_synth.txt cts_cells.txt hold_cells.txt layer_rc.tcl vt.txt tech.mk
+                dont_use_synth.txt cts_cells.txt hold_cells.txt layer_rc.tcl vt.txt tech.mk \
+                route_estimate.rules
 
 $(TECH_DIR)/tech.sha: $(FLOW_DIR)/tech/make_tech.tcl
 	$(call stamp_step,FLOW_HOME=$(FLOW_HOME) tclsh $(FLOW_DIR)/tech/make_tech.tcl $(TECH_DIR))

@@ -50,9 +50,16 @@ level_files = $(if $(filter $(MEASURE_TOP),$(1)),EXTRA_LEFS="$(abspath $(BLOCK_L
 level_layers = SIGNAL_LAYERS=$(shell sed -n 's/^set signal_layers *//p' $(FLOW_DIR)/$(1)/setup.tcl) \
   CLOCK_LAYERS=$(shell sed -n 's/^set clock_layers *//p' $(FLOW_DIR)/$(1)/setup.tcl)
 
+# level_estimates: level. The extraction rules for placement and for
+# global-route estimates, for a level whose flow works its wire estimates
+# out from them.
+level_rules = $(shell grep -E '^set estimate_from_rules +1' $(FLOW_DIR)/$(1)/setup.tcl)
+level_estimates = ESTIMATE_RULES=$(if $(call level_rules,$(1)),$(PLATFORM_DIR)/rcx_patterns.rules,none) \
+  ROUTE_ESTIMATE_RULES=$(if $(call level_rules,$(1)),$(abspath $(TECH_DIR))/route_estimate.rules,none)
+
 # session: level, design file, SDC
 session = LEVEL=$(1) TECH_DIR=$(abspath $(TECH_DIR)) DESIGN_FILE=$(2) SDC_FILE=$(3) \
-  $(call level_files,$(1)) $(call level_layers,$(1))
+  $(call level_files,$(1)) $(call level_layers,$(1)) $(call level_estimates,$(1))
 
 # The measurements read the extraction, netlist and figures of each level's
 # whole sign-off run (make signoff-LEVEL), once it has ended.

@@ -102,6 +102,19 @@ if {$extracted && $extracted != [llength $corners]} {
 # ======================================================================
 
 source $tech_dir/layer_rc.tcl
+
+# A level whose flow works its wire estimates out from extraction rules is
+# estimated the same way here: ESTIMATE_RULES for placement estimates,
+# ROUTE_ESTIMATE_RULES for global-route estimates.
+set estimate_rules [setting ESTIMATE_RULES none]
+if {$estimate_rules ne "none"} {
+  if {[setting ESTIMATE none] eq "global_routing"} {
+    set estimate_rules [setting ROUTE_ESTIMATE_RULES]
+  }
+  source [need_file [setting ESTIMATE_RULES_SCRIPT]]
+  estimate_from_rules [need_file $estimate_rules]
+}
+
 if {$clock_tree} {
   set ::clock_tree_built 1
 }

@@ -17,8 +17,9 @@ include $(TOOLS_DIR)/pnr/pnr.mk
 
 PNR_STAGES := floorplan pdn place_global place_repair place_detail
 PNR_TECH   := $(TECH_DIR)/lef.txt $(TECH_DIR)/lib_slow.txt $(TECH_DIR)/lib_fast.txt \
-              $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl
-PNR_COMMON := $(FLOW_DIR)/lib/setup.tcl $(PNR_TECH)
+              $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl \
+              $(TECH_DIR)/route_estimate.rules
+PNR_COMMON := $(FLOW_DIR)/lib/setup.tcl $(PNR_TECH) $(TOOLS_DIR)/pnr/estimate_rules.tcl
 
 # ----------------------------------------------------------------------
 # Stage rule

@@ -47,6 +47,16 @@ set supply_pin_layer    M6
 set signal_layers       M2-M6
 set clock_layers        M4-M6
 set place_density       0.60
+
+# Wires are estimated from the technology set-up's per-layer values, as
+# at the top (the Rhinoceros-DCMP Cluster Specification, section 8). In
+# trial t1 of run 24 the engine estimated them from the kit's extraction
+# rules instead (estimate_from_rules 1): every stage margin then passed,
+# but the global-route estimate read the 1,000 worst setup paths 3.35%
+# slow on the mean against a bound of 3%, hold at sign-off fell from 9.0
+# to 4.5 ps, and the top built on that engine missed hold on its egress
+# ready paths by 11.9 ps at the fast corner.
+set estimate_from_rules 0
 set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R
 

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+set_wire_estimates
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -59,6 +60,7 @@ global_route -congestion_report_file $report_dir/route_global_congestion.rpt -ve
 # Repair on global routes
 # ----------------------------------------------------------------------
 set route_setup_margin 20.0
+set_wire_estimates global_routing
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

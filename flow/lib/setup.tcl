@@ -36,9 +36,27 @@ foreach corner {slow fast} {
   }
 }
 
+# Wire estimates: the technology set-up's per-layer values, or, for a level
+# that sets estimate_from_rules, values worked out from extraction rules:
+# the kit's own file, the one that sign-off extraction reads, for estimates
+# from the placement, and the technology set-up's scaled copy of it for
+# estimates from the global routes (kind global_routing). A later
+# set_wire_rc ends the rules, so a script calls this again after one.
+proc set_wire_estimates {{kind placement}} {
+  if {[info exists ::estimate_from_rules] && $::estimate_from_rules} {
+    source $::env(ESTIMATE_RULES_SCRIPT)
+    if {$kind eq "global_routing"} {
+      estimate_from_rules $::tech_dir/route_estimate.rules
+    } else {
+      estimate_from_rules $::platform_dir/rcx_patterns.rules
+    }
+  }
+}
+
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::tech_dir/layer_rc.tcl
+  set_wire_estimates
   foreach pattern [read_list $::tech_dir/dont_use.txt] {
     set cells [get_lib_cells -quiet $pattern]
     if {[llength $cells]} {

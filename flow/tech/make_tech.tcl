@@ -411,6 +411,57 @@ append rc [format "set_wire_rc -signal -resistance %.5g -capacitance %.5g\n" $pr
 append rc "set_wire_rc -clock -layers {M4 M5}\n"
 
 # ======================================================================
+# Extraction rules for global-route estimates
+# ======================================================================
+
+# A level that estimates its wires from the kit's extraction rules reads
+# them as they are before routing, and this copy on the global routes:
+# every resistance and capacitance of the rules times route_rules_scale.
+# A placement estimate knows neither detours nor neighbours and needs the
+# rules' full value, while a global route knows its layers and most
+# detours. No level reads this copy at present (run 24 of the run log):
+# trial t2 there set 0.98, which brought the engine's global-route
+# estimate from 3.35% to 2.16% above the sign-off extraction on the mean,
+# but lost the stage margins at every stage, since the repair on global
+# routes then left less setup slack at sign-off.
+set route_rules_scale 1.0
+
+set route_rules {}
+set table_kind {}
+set in_table 0
+foreach line [split [string trimright $rules \n] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "Metal" && [llength $fields] >= 3} {
+        set table_kind [lindex $fields 2]
+    }
+    if {[lindex $fields 0] eq "DIST"} {
+        set in_table 1
+    } elseif {[lrange $fields 0 1] eq {END DIST}} {
+        set in_table 0
+    } elseif {$in_table && [llength $fields]} {
+        if {[llength $fields] != 4} {
+            fail "unparsed row '$line' in the extraction rules"
+        }
+        foreach value $fields {
+            if {![string is double -strict $value]} {
+                fail "unparsed row '$line' in the extraction rules"
+            }
+        }
+        # RESOVER rows: two spacings, a width and the resistance; the other
+        # tables: the spacing, coupling, fringe capacitance and resistance
+        set scaled [expr {$table_kind eq "RESOVER" ? {3} : {1 2 3}}]
+        foreach column $scaled {
+            lset fields $column [format %.6g [expr {[lindex $fields $column] * $route_rules_scale}]]
+        }
+        set line [join $fields " "]
+    }
+    lappend route_rules $line
+}
+if {$in_table} {
+    fail "the extraction rules end inside a table"
+}
+
+# ======================================================================
 # Run-time copies of Liberty
 # ======================================================================
 
@@ -466,6 +517,7 @@ write_list cts_cells.txt      $cts_cells
 write_list hold_cells.txt     $hold_cells
 write_list vt.txt             [lmap {flavour suffix} $flavours { list $flavour $suffix }]
 write_text [file join $out layer_rc.tcl] $rc
+write_text [file join $out route_estimate.rules] "[join $route_rules \n]\n"
 
 set make "[header]\n"
 foreach {variable value} [list \
