@@ -94,7 +94,7 @@ R9   Both egress windows were quoted as 328   minor    The budget gives 274 ps f
      uncertainty.                                      and count and 300 ps from the queue flops  setup by 26.5 ps. After the SLVT clock trees
                                                        to the pins.                               and the ECO, the whole run 19 meets it by
                                                                                                   +5.1 ps, the release run 21 by +4.8 ps and
-                                                                                                  the clean run 23 by +5.8 ps;
+                                                                                                  the clean runs 23 and 24 by +5.8 ps;
                                                                                                   the egress outputs meet.
 R10  With staging writes at the lowest bank   serious  Staging writes have the highest bank       Cluster bench ``test=back_to_back``,
      priority, credits had to count flop               priority, the input buffer holds two       back-to-back chunks on the case

@@ -117,15 +117,15 @@ are estimates.
 =========================== ======================================== ========
 figure                      value                                    run
 =========================== ======================================== ========
-static IR drop, engine      0.222% on ``VDD``, 0.257% on ``VSS``     23
-static IR drop, top         0.581% on ``VDD``, 0.478% on ``VSS``     23
-engine power, workload      112.0 mW                                 23
-cluster power, workload, TT 933.8 mW                                 23
+static IR drop, engine      0.222% on ``VDD``, 0.257% on ``VSS``     23, 24
+static IR drop, top         0.581% on ``VDD``, 0.478% on ``VSS``     23, 24
+engine power, workload      112.0 mW                                 23, 24
+cluster power, workload, TT 933.8 mW                                 23, 24
 =========================== ======================================== ========
 
 On the layouts of run 21, 96.1 mW of the engine's 111.4 mW lay in its SRAMs,
 and 894.8 mW of the cluster's 933.9 mW in the engines. That split was not
-taken again in run 23.
+taken again in runs 23 and 24.
 
 5 Clocks
 ========

@@ -535,7 +535,14 @@ margin of 12 ps and 4 ps for the spread of the global-route estimate, so
 that the repair on routed wires finds few endpoints left, and every hold
 repair keeps 30 ps of setup slack. Long nets on late paths are routed on M4
 to M6 alone. The route-stage margin still misses on long nets through the
-macro channels, whose detailed routes jog round their neighbours (run 23). The OCV derate
+macro channels, whose detailed routes jog round their neighbours (run 23).
+Estimated from the kit's extraction rules (section 8.2), the engine met
+every stage margin, but its global-route estimate read the worst paths
+3.35% slow on the mean, against the bound of 3%, and the top built on it
+missed hold (run 24). With the spread of about 2 points that detailed
+routing leaves in the engine, a 20 ps margin after global routing needs an
+estimate about 3% slow, so the two targets can only be met together with
+a smaller spread. The OCV derate
 on the port paths, which count from the mean register arrival, grows with
 the top's insertion delay. With the LVT clock tree of run 08, about 800 ps
 deep, the top landed only 82.6% after placement and 49.8% after global
@@ -672,11 +679,20 @@ The table replaced the platform's estimation table, whose capacitance stood
 about 15% above the sign-off extraction on the layouts of run 18. The
 correlation of both levels' final layouts is given in run 21 of the run log.
 
+A level can instead estimate its wires from the extraction rules themselves
+(the setting ``estimate_from_rules``): the kit's rules on the placement,
+and on the global routes a copy that the set-up writes with every
+resistance and capacitance times ``route_rules_scale`` (1 at present). The
+router then forecasts the extraction of each wire from its layer, width
+and neighbours. Neither level uses it. On the engine it met the stage
+margins of section 6.6 but read the worst paths 3.35% slow, and a copy at
+0.98 read them 2.16% slow but missed the margins (run 24).
+
 8.3 Hand-off
 ------------
 
 The flow library (``flow/``) is handed over with the set-up generator, the
 stage margins of section 6.6, and the correlation and margin records of the
-run log (runs 08, 16, 18, 20 and 21), together with both levels' databases and GDS.
+run log (runs 08, 16, 18, 20, 21 and 24), together with both levels' databases and GDS.
 The views, and where make writes them, are given in section 10 of the
 Rhinoceros-DCMP Cluster Integration Notes.

@@ -57,6 +57,10 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                                                +36.7 ps            +9.9 ps
 23 engine clean run                5104692          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
 23 top clean run                   5104692          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
+24 estimate trials                 4034170, with    routed, timing runs        +5.9 to   not run   -11.9 to not read not run engine t1, t2, top on each
+                                   settings changed                            +23.0 ps            +5.2 ps
+24 engine clean run                4034170          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
+24 top clean run                   4034170          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -112,4 +116,6 @@ Run 20, Per-Layer RC Trials      RC from the extraction rules, and the trial bui
 Run 21, Release Run              both levels rebuilt and signed off from one clone, and measured
 Run 22, Release Verdict, Proofs  the top's release verdict, mutant proofs, bench guards, trials
 Run 23, Closure Trials and Run   engine and top trials, mutant 25 probes, the clean run of 5104692
+Run 24, Estimates from Rules     engine estimates from the extraction rules, the top on them, the
+                                 clean run of 4034170
 ================================ ==============================================================
