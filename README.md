@@ -73,7 +73,7 @@ SRAM view, so those figures are estimates.
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
 | layer RC correlation | mean within 3%, 95% within 8% | engine -0.47%, 99.6%; top +2.09%, 97.5% | 4034170, run 24 (`make measure-rc`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.7%, 97.8% and 88.3% after placement, tree and global route (missed after global route); top 97.6%, 99.9% and 98.6% | 4034170, run 24 (`make measure-margins`) |
-| CI wall time | about 20 minutes | 19.3 minutes, beside the clean run (13.8 minutes alone at 5104692) | 4034170 (`.ci/run`) |
+| CI wall time | about 20 minutes | 11.3 minutes alone (19.3 minutes at 4034170, beside the clean run) | 85dd82c (`.ci/run`) |
 
 Run records and the table of runs are in `runs/`. The per-layer RC table and its
 derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
