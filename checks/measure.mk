@@ -79,7 +79,7 @@ measure_run = ( $(4) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)); status=$$?; \
 # its output.
 capture_run = ( $(3) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)) || { grep -m1 '^Error' $(2); exit 1; }; tail -1 $(2) )
 
-.PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat
+.PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat measure-handoff-sdc
 
 # The whole run's extraction of each corner comes with its report
 define timing_files
@@ -90,7 +90,7 @@ $(call signoff_spef,$(1),slow) $(call signoff_spef,$(1),fast): $(call signoff_ti
 endef
 $(foreach level,$(LEVELS_MEASURED),$(eval $(call timing_files,$(level))))
 
-measure: measure-vt measure-skew measure-margins measure-rc measure-flat
+measure: measure-vt measure-skew measure-margins measure-rc measure-flat measure-handoff-sdc
 
 # ======================================================================
 # Vt mix
@@ -214,4 +214,39 @@ measure-flat: $(foreach level,$(LEVELS_MEASURED),$(call signoff_timing,$(level))
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call measure_run,flat_timing.tcl,\
 	  $(MEASURE_DIR)/flat/$(mode)_$(corner).log,Flat timing,$(call flat_session,$(mode),$(corner))) \
 	  || failed=1;)) \
+	exit $$failed
+
+# ======================================================================
+# Hand-off constraints
+# ======================================================================
+
+# Each resolved SDC of the hand-off views is timed against the committed
+# SDC of its mode, at its own corner, on the hand-off layout and extraction
+# that it was written from, as chip integration will read them.
+handoff_committed = $(SDC_DIR)/$(1)$(if $(filter shift,$(2)),_shift).sdc
+handoff_resolved  = $(VIEWS_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+handoff_ports     = $(MEASURE_DIR)/$(1)/ports_$(2)_$(3)_$(4).txt
+
+# port_capture: level, mode, corner, committed or resolved
+define port_capture
+$(call handoff_ports,$(1),$(2),$(3),$(4)): $(call handoff_$(4),$(1),$(2),$(3)) $(call final_dir,$(1))/final.odb \
+  $(call final_dir,$(1))/final.spef $(CHECKS_DIR)/port_slacks.tcl $(CHECKS_DIR)/timing_session.tcl
+	@mkdir -p $$(@D)
+	$(call capture_run,port_slacks.tcl,$$(basename $$@).log,\
+	  $(call session,$(1),$(abspath $(call final_dir,$(1)))/final.odb,$$<) CORNERS=$(3) CLOCK_TREE=1 \
+	  SPEF_$(shell echo $(3) | tr a-z A-Z)=$(abspath $(call final_dir,$(1)))/final.spef OUTPUT=$$(abspath $$@))
+endef
+$(foreach level,$(LEVELS_MEASURED),$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(foreach sdc,committed resolved,$(eval $(call port_capture,$(level),$(mode),$(corner),$(sdc)))))))
+
+# handoff_compare: level, mode, corner
+handoff_compare = python3 $(CHECKS_DIR)/handoff_sdc.py --name "$(1) $(2) $(3)" \
+  $(call handoff_ports,$(1),$(2),$(3),committed) $(call handoff_ports,$(1),$(2),$(3),resolved)
+
+# Every level, mode and corner is compared, and any miss fails the target
+measure-handoff-sdc: $(foreach level,$(LEVELS_MEASURED),$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(foreach sdc,committed resolved,$(call handoff_ports,$(level),$(mode),$(corner),$(sdc))))))
+	@failed=0; \
+	$(foreach level,$(LEVELS_MEASURED),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call handoff_compare,$(level),$(mode),$(corner)) || failed=1;))) \
 	exit $$failed
