@@ -56,7 +56,7 @@
       "+test=copy_latency +cases=copy_latency",
       "+test=corners +cases=tag_kinds,empty_and_small,engine_sequence",
       "+test=offsets +cases=r4_offsets",
-      "+test=staging +cases=r2_bound,r2_overrun_staging_on,r2_overrun_staging_off",
+      "+test=staging +cases=r2_bound,r2_overrun_staging_on,r2_overrun_staging_off,r2_pair_staging_on,r2_pair_staging_off",
       "+test=errors +cases=errors_format,errors_truncated",
       "+test=backpressure +cases=workload",
       "+test=reset",

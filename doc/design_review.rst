@@ -38,8 +38,10 @@ R2   A full 64 KiB chunk whose compressible   serious  The last 1 KiB of input g
      tail needs 165 to about 1,000 bytes more          staging bound ends with the overrun        decode exactly with staging on, a chunk past
      than the window when its input is staged          status. Staging off decodes every valid    the bound overruns with staging on and decodes
      in the window alone, so valid chunks              chunk. The bound that the exact rule       with staging off, and the cases ``r2_bound``,
-     ended with an overrun.                            guarantees is 946 bytes (F1).              ``r2_overrun_staging_on`` and
-                                                                                                  ``r2_overrun_staging_off`` are run.
+     ended with an overrun.                            guarantees is 946 bytes (F1).              ``r2_overrun_staging_on``,
+                                                                                                  ``r2_overrun_staging_off``,
+                                                                                                  ``r2_pair_staging_on`` and
+                                                                                                  ``r2_pair_staging_off`` are run.
 R3   A 64-byte copy emits 16 bytes a cycle,   serious  The bound is defined on the copy's first   Engine bench ``test=copy_latency``, copies of
      so its last byte reached ``out_`` in              byte at ``out_``, 13 cycles after its tag  4 and ``PARSE_WIDTH`` bytes at offsets from 1
      cycle 14, a short copy that opened a              is at ``in_``, on an idle engine. The      to 28 with one- and two-byte offset fields,
@@ -133,10 +135,10 @@ S4   A compressed chunk with a preamble of    serious  A preamble or an uncompre
      wrapped address.
 F1   The staged region starts on a whole beat minor    None. The interface specification states   Engine bench ``test=staging`` with the pair
      and the overrun rule stops at a 16-byte           the bound of 946 bytes, and a chunk past   tails at the bound and the case ``r2_bound``.
-     line, which lose up to 63 and 15 bytes            it ends with the staging-overrun status    No run sends a full chunk made of the pair
-     of the tail's 1,024. The rule then                and decodes exactly when resubmitted with  alone.
-     guarantees 946 bytes of excess input,             staging off, so no wrong data is sent. A
-     and a full 64 KiB chunk of the reference          tail of 1,152 bytes would give 1,074
+     line, which lose up to 63 and 15 bytes            it ends with the staging-overrun status    The cases ``r2_pair_staging_on`` and
+     of the tail's 1,024. The rule then                and decodes exactly when resubmitted with  ``r2_pair_staging_off`` send a full chunk of
+     guarantees 946 bytes of excess input,             staging off, so no wrong data is sent. A   1,008 pairs alone, which overruns with
+     and a full 64 KiB chunk of the reference          tail of 1,152 bytes would give 1,074       staging on and decodes with staging off.
      encoder's worst element pair (a 61-byte           bytes, at 1,024 more flops an engine. The
      literal, then a 4-byte copy) has about            reference framing encoder stores a chunk
      1,012, so such a valid chunk can                  compressed only when that saves at least
@@ -151,8 +153,9 @@ F1   The staged region starts on a whole beat minor    None. The interface speci
 The following findings are not yet fully covered.
 
 * R2 and F1 leave 946 bytes of margin, below the about 1,012 bytes of a full
-  chunk of the reference encoder's worst pair. Such a chunk can overrun and
-  must be resubmitted with staging off. No run sends that chunk.
+  chunk of the reference encoder's worst pair. Such a chunk overruns with
+  staging on and must be resubmitted with staging off, as the cases
+  ``r2_pair_staging_on`` and ``r2_pair_staging_off`` show.
 * R10 prints the ingress rate while staging, but no bar is checked on it.
 * The cluster bench sends ``s_axis_tvalid`` with random and swept gaps in
   five runs since commit 9065263. Exact cycle counts at the engine ports are

@@ -147,8 +147,9 @@ valid chunk, so software resubmits an overrun chunk with staging off.
 The reference encoder's worst element pair (a 61-byte literal with a 2-byte
 tag, then a 4-byte copy with a 3-byte tag) takes one byte more than it gives
 for every 65 bytes of output, about 1,012 bytes over a 64 KiB chunk. This is
-above the guaranteed 946 bytes, so a full chunk made of that pair alone can
-overrun.
+above the guaranteed 946 bytes, so a full chunk made of that pair alone
+overruns with staging on. The reference framing encoder stores such a chunk
+uncompressed, but other encoders may not.
 
 3.4 Window memory
 -----------------

@@ -12,6 +12,8 @@
 #   r2_bound                full chunks with incompressible tails that decode  E
 #   r2_overrun_staging_on   tails past the staging bound: overrun              E
 #   r2_overrun_staging_off  the same stream with CTRL.STAGING = 0: decodes     E
+#   r2_pair_staging_on      a full chunk of the worst pair alone: overrun      E
+#   r2_pair_staging_off     the same stream with CTRL.STAGING = 0: decodes     E
 #   staging_last_element    overrun on the last staged element, straddle      E
 #   errors_parse            every parse error, each before a good packet
 #   errors_format           every engine format error and CRC errors           E
@@ -19,7 +21,8 @@
 #   back_to_back            alternating uncompressed and compressed chunks     E
 #   engine_sequence         engine only (no ingress file): wide sequences      E
 # CTRL.STAGING resets to 1, and every case expects staging on except
-# r2_overrun_staging_off. Expected egress data bytes beyond keep are zero.
+# r2_overrun_staging_off and r2_pair_staging_off. Expected egress data bytes
+# beyond keep are zero.
 
 import argparse
 import random
@@ -390,6 +393,36 @@ def case_r2_overrun(pairs, wide, staging):
                 [stream(*chunks)], staging=staging)
 
 
+def pair_block(seed):
+    """A whole chunk of the reference encoder's worst pair, about 1,012 bytes of excess input.
+
+    Each pair is a 61-byte literal in a 2-byte tag and a 4-byte copy in a 3-byte
+    tag, 66 bytes of input for 65 of output; a 16-byte literal ends the chunk.
+    """
+    rng = random.Random(seed)
+    block = RawBlock()
+    index = 0
+    while len(block.output) + 65 <= 65536:
+        block.literal(random_bytes(rng, 61))
+        produced = len(block.output)
+        block.copy(4 + (index * 131) % (produced - 4), 4, 2)
+        index += 1
+    block.literal(random_bytes(rng, 65536 - len(block.output)))
+    return block
+
+
+def case_r2_pair(staging):
+    mode = "on" if staging else "off"
+    outcome = "staging overrun on the first" if staging else "both decode"
+    chunks = [compressed_chunk(pair_block(1200)), good_chunk(random.Random(1201))]
+    return Case(f"r2_pair_staging_{mode}",
+                "a 64 KiB chunk of 1,008 pairs of a 61-byte literal and a 4-byte copy in a "
+                "3-byte tag, then a 16-byte literal (66,548 bytes of payload, which the "
+                f"reference framing encoder would store uncompressed), then a good chunk; "
+                f"CTRL.STAGING = {int(staging)}, {outcome}",
+                [stream(*chunks)], staging=staging)
+
+
 def case_staging_last_element():
     """An overrun on the last staged element, then a literal across the tail start."""
     rng = random.Random(1100)
@@ -556,6 +589,8 @@ def build_cases():
         case_r2_bound(pairs, wide),
         case_r2_overrun(pairs, wide, True),
         case_r2_overrun(pairs, wide, False),
+        case_r2_pair(True),
+        case_r2_pair(False),
         case_staging_last_element(),
         case_errors_parse(),
         case_errors_format(),
