@@ -52,10 +52,12 @@ level_layers = SIGNAL_LAYERS=$(shell sed -n 's/^set signal_layers *//p' $(FLOW_D
 
 # level_estimates: level. The extraction rules for placement and for
 # global-route estimates, for a level whose flow works its wire estimates
-# out from them.
+# out from them, and the level's own shares of taken tracks by layer.
 level_rules = $(shell grep -E '^set estimate_from_rules +1' $(FLOW_DIR)/$(1)/setup.tcl)
+level_shares = $(strip $(shell sed -n 's/^set routed_track_shares *{\(.*\)}/\1/p' $(FLOW_DIR)/$(1)/setup.tcl))
 level_estimates = ESTIMATE_RULES=$(if $(call level_rules,$(1)),$(PLATFORM_DIR)/rcx_patterns.rules,none) \
-  ROUTE_ESTIMATE_RULES=$(if $(call level_rules,$(1)),$(abspath $(TECH_DIR))/route_estimate.rules,none)
+  ROUTE_ESTIMATE_RULES=$(if $(call level_rules,$(1)),$(abspath $(TECH_DIR))/route_estimate.rules,none) \
+  TRACK_SHARES="$(or $(call level_shares,$(1)),none)"
 
 # session: level, design file, SDC
 session = LEVEL=$(1) TECH_DIR=$(abspath $(TECH_DIR)) DESIGN_FILE=$(2) SDC_FILE=$(3) \
@@ -250,3 +252,28 @@ measure-handoff-sdc: $(foreach level,$(LEVELS_MEASURED),$(foreach mode,func shif
 	$(foreach level,$(LEVELS_MEASURED),$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call handoff_compare,$(level),$(mode),$(corner)) || failed=1;))) \
 	exit $$failed
+
+# ======================================================================
+# Shares of taken tracks
+# ======================================================================
+
+# The global-route length of every net on each layer of a routed layout,
+# fitted against its sign-off extraction, gives each layer's share of
+# taken tracks. The fit is no target: it prints the shares from which a
+# level's flow settings take its own.
+SHARE_LAYERS_dcmp_engine  := M2 M3 M4 M5 M6
+SHARE_LAYERS_dcmp_cluster := M2 M3 M4 M5 M6 M7
+
+define shares_level
+.PHONY: measure-shares-$(1)
+measure-shares-$(1): $(call final_dir,$(1))/final.odb $(call signoff_spef,$(1),slow) $(CHECKS_DIR)/track_shares.tcl \
+  $(CHECKS_DIR)/track_shares.py $(CHECKS_DIR)/timing_session.tcl
+	@mkdir -p $(MEASURE_DIR)/$(1)/lengths
+	$(call capture_run,track_shares.tcl,$(MEASURE_DIR)/$(1)/lengths/lengths.log,\
+	  $(call session,$(1),$(abspath $(call final_dir,$(1)))/final.odb,$(SDC_DIR)/$(1).sdc) ESTIMATE=global_routing \
+	  CLOCK_TREE=1 LAYERS="$(SHARE_LAYERS_$(1))" OUTPUT_DIR=$(abspath $(MEASURE_DIR)/$(1)/lengths))
+	python3 $(CHECKS_DIR)/track_shares.py --level $(1) --layer-rc $(TECH_DIR)/layer_rc.tcl \
+	  --shares "$(call level_shares,$(1))" --extracted $(call signoff_spef,$(1),slow) \
+	  $(foreach layer,$(SHARE_LAYERS_$(1)),$(layer)=$(MEASURE_DIR)/$(1)/lengths/$(layer).spef)
+endef
+$(foreach level,$(LEVELS_MEASURED),$(eval $(call shares_level,$(level))))

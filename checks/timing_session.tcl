@@ -102,6 +102,10 @@ if {$extracted && $extracted != [llength $corners]} {
 # ======================================================================
 
 source $tech_dir/layer_rc.tcl
+set track_shares [setting TRACK_SHARES none]
+if {$track_shares ne "none"} {
+  set_track_shares $track_shares
+}
 
 # A level whose flow works its wire estimates out from extraction rules is
 # estimated the same way here: ESTIMATE_RULES for placement estimates,

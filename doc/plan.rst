@@ -680,6 +680,32 @@ The table replaced the platform's estimation table, whose capacitance stood
 about 15% above the sign-off extraction on the layouts of run 18. The
 correlation of both levels' final layouts is given in run 21 of the run log.
 
+A level can also give its own share for each layer (the setting
+``routed_track_shares``), which the set-up's ``set_track_shares`` turns into
+capacitance by the same terms. ``make measure-shares-LEVEL`` fits them on a
+routed layout: it writes the global-route length of every net on each layer
+and fits the capacitance per um of each layer to the nets' sign-off
+extraction by least squares, over the nets longer than 5 um. The fits on the
+layouts of run 24 are given in the following table (run 25).
+
+===== ===================== =====================
+layer engine share          top share
+===== ===================== =====================
+M2    0.83                  0.71
+M3    0.58                  0.61
+M4    0.66                  0.52
+M5    0.57                  0.51
+M6    0.67                  0.61
+M7    not routed            0.50
+===== ===================== =====================
+
+With the one share, the engine's global-route estimate reads nets longer
+than 50 um about 7% below their extraction, and the top's stays within 3%
+up to 100 um. The engine's long nets run in the macro channels beside each
+other and jog between tracks. Neither level uses its own shares. An engine
+built with them met the stage margin after global routing but missed the
+one after the tree, and the top built on it missed hold (run 25).
+
 A level can instead estimate its wires from the extraction rules themselves
 (the setting ``estimate_from_rules``): the kit's rules on the placement,
 and on the global routes a copy that the set-up writes with every

@@ -57,6 +57,16 @@ set place_density       0.60
 # to 4.5 ps, and the top built on that engine missed hold on its egress
 # ready paths by 11.9 ps at the fast corner.
 set estimate_from_rules 0
+
+# The engine takes the technology set-up's one share of taken tracks on
+# every layer. A level may give its own share for each layer instead
+# (routed_track_shares, a list of layers and shares). Fitted on the routed
+# engine of run 24 by make measure-shares-dcmp_engine, the shares were
+# M2 0.83, M3 0.58, M4 0.66, M5 0.57 and M6 0.67. Trial t3 of run 25 built
+# the engine with them: the stage margin after global routing then passed
+# (95.2%) but the one after the tree missed (94.6%), and the top built on
+# that engine missed hold on its egress ready paths by 1.3 ps.
+
 set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R
 

@@ -56,6 +56,9 @@ proc set_wire_estimates {{kind placement}} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::tech_dir/layer_rc.tcl
+  if {[info exists ::routed_track_shares]} {
+    set_track_shares $::routed_track_shares
+  }
   set_wire_estimates
   foreach pattern [read_list $::tech_dir/dont_use.txt] {
     set cells [get_lib_cells -quiet $pattern]

@@ -263,7 +263,8 @@ foreach cell $hold_cells {
 # The share of taken tracks was fitted on the engine's routed layouts of
 # trial builds (run 20 of the run log), so that the global-route estimate
 # lies within 1% of the sign-off extraction there, and is measured on the
-# top. Before routing, neither detours nor neighbours are known, so the
+# top. It serves a level that gives no shares of its own by layer, as the
+# engine now does in its flow settings (run 25). Before routing, neither detours nor neighbours are known, so the
 # pre-route wire takes both tracks as taken, on the mean of M2 to M5, and
 # the repair before routing keeps room for them.
 set routed_track_share 0.55
@@ -349,6 +350,7 @@ proc lef_layer_value {layer key} {
 set layer_r [dict create]
 set layer_c [dict create]
 set layer_c_dense [dict create]
+set layer_c_alone [dict create]
 set rc_rows {}
 foreach number {1 2 3 4 5 6 7 8 9} {
     set layer M$number
@@ -379,6 +381,7 @@ foreach number {1 2 3 4 5 6 7 8 9} {
     }
     dict set layer_c $layer [format %.5g $c]
     dict set layer_c_dense $layer $both_taken
+    dict set layer_c_alone $layer $alone
     lappend rc_rows [format "#   %-3s width %.3f  track spacing %.3f  coupling %.4f  ground %.4f  ground alone %.4f" \
         $layer $width $spacing [expr {1000.0 * $coupling}] [expr {1000.0 * $ground}] [expr {1000.0 * $ground_alone}]]
 }
@@ -409,6 +412,31 @@ foreach layer $preroute_layers {
 }
 append rc [format "set_wire_rc -signal -resistance %.5g -capacitance %.5g\n" $preroute_r $preroute_c]
 append rc "set_wire_rc -clock -layers {M4 M5}\n"
+
+# A level whose routes take a different share of the neighbouring tracks
+# on some layers gives its own shares, and set_track_shares works out the
+# capacitance of those layers from the same terms.
+append rc "\n# Resistance, capacitance alone and with both tracks taken, by layer\n"
+append rc "set ::layer_rc_terms {\n"
+foreach layer [lsort -dictionary [dict keys $layer_c_alone]] {
+    append rc [format "  %-3s {%s %.5g %.5g}\n" $layer [dict get $layer_r $layer] \
+        [dict get $layer_c_alone $layer] [dict get $layer_c_dense $layer]]
+}
+append rc "}\n"
+append rc {
+# set_track_shares: a list of layers and the share of taken tracks on each
+proc set_track_shares {shares} {
+  foreach {layer share} $shares {
+    if {![dict exists $::layer_rc_terms $layer] || ![string is double -strict $share] || $share < 0 || $share > 1} {
+      error "set_track_shares: no share $share of taken tracks on layer $layer"
+    }
+    lassign [dict get $::layer_rc_terms $layer] resistance alone both
+    set capacitance [format %.5g [expr {$alone + $share * ($both - $alone)}]]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    puts "layer $layer: capacitance $capacitance fF/um with a share of $share of the tracks taken"
+  }
+}
+}
 
 # ======================================================================
 # Extraction rules for global-route estimates
