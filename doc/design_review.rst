@@ -185,4 +185,11 @@ The following findings are not yet fully covered.
 * The repository's SDC files source the sign-off environment's port reference
   script. The hand-off adds resolved SDC files for each mode and sign-off
   corner that read alone, but they hold the reference registers of one
-  layout and must be written again for any other.
+  layout and must be written again for any other. ``make
+  measure-handoff-sdc`` compares them port by port with the repository's
+  SDC on the final layout of each level.
+* The global-route estimate reads engine nets longer than 50 um about 7%
+  below their extraction and nets of 5 to 20 um about 1% above (run 25),
+  since the long nets run in the macro channels beside each other and jog
+  between tracks. Per-layer shares fitted on the engine correct the long
+  nets but read the short ones about 8% high, and were not adopted.

@@ -329,10 +329,13 @@ the file cannot be read without that script. The resolved SDC names that
 register as the reference pin of every port delay and can be read alone. Its
 header names the source, the database, the corner and the units (ps and fF).
 The register can differ between the slow and the fast corner, so each corner
-has its own file. On the layouts of release 1.0, the slow-corner files of
-both levels and the cluster's ``func`` file of the fast corner gave the same
-worst setup and hold slack as the repository's SDC at their corner. The
-other fast-corner files were written but not compared.
+has its own file. ``make measure-handoff-sdc`` times the final database and
+SPEF of each level with the repository's SDC of each mode and with the
+resolved file of that mode and corner, and compares the setup and hold slack
+of every port and the worst slack of the level. On the layouts of run 24 all
+eight files agree with the repository's SDC within 0.01 ps. The slow-corner
+file timed at the fast corner differs by up to about 2.7 ps at the engine's
+ports, so the file of the corner in use must be taken.
 
 11 Estimates
 ============
