@@ -720,6 +720,6 @@ margins of section 6.6 but read the worst paths 3.35% slow, and a copy at
 
 The flow library (``flow/``) is handed over with the set-up generator, the
 stage margins of section 6.6, and the correlation and margin records of the
-run log (runs 08, 16, 18, 20, 21 and 24), together with both levels' databases and GDS.
+run log (runs 08, 16, 18, 20, 21, 24 and 25), together with both levels' databases and GDS.
 The views, and where make writes them, are given in section 10 of the
 Rhinoceros-DCMP Cluster Integration Notes.

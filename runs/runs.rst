@@ -61,6 +61,11 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                    settings changed                            +23.0 ps            +5.2 ps
 24 engine clean run                4034170          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
 24 top clean run                   4034170          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
+25 share trial t3                  066bad3, with    routed, timing runs        +16.1 to  not run   -1.3 to  not read not run engine and top with the engine's
+                                   settings changed                            +44.8 ps            +8.2 ps                   fitted track shares
+25 top release run                 4034170          ECO, release run           +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
+25 engine clean run                cbd04f9          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
+25 top clean run                   cbd04f9          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -118,4 +123,6 @@ Run 22, Release Verdict, Proofs  the top's release verdict, mutant proofs, bench
 Run 23, Closure Trials and Run   engine and top trials, mutant 25 probes, the clean run of 5104692
 Run 24, Estimates from Rules     engine estimates from the extraction rules, the top on them, the
                                  clean run of 4034170
+Run 25, Track Shares and Run     resolved SDC check, the worst-pair chunk, track shares by layer,
+                                 the top's release verdict, the clean run of cbd04f9
 ================================ ==============================================================
