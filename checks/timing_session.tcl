@@ -102,8 +102,10 @@ if {$extracted && $extracted != [llength $corners]} {
 # ======================================================================
 
 source $tech_dir/layer_rc.tcl
+# A level's own shares of taken tracks serve the global-route estimates
+# alone, as in the flow.
 set track_shares [setting TRACK_SHARES none]
-if {$track_shares ne "none"} {
+if {$track_shares ne "none" && $estimate eq "global_routing"} {
   set_track_shares $track_shares
 }
 

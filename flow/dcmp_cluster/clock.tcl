@@ -8,6 +8,18 @@
 set clock_wire_layer     M7
 set clock_max_skew       30.0
 
+# The flow can hang the engines and the top's registers on two trunks
+# from the clock pin, each with a tree of its own, and delay the registers
+# on their trunk to the engines' inner clock (block_trunks 1, with
+# trunk_tolerance in ps). Trial t8 of run 26 built the top so: the
+# registers' tree came out 455 to 466 ps deep and 11 buffers on their trunk
+# met the engines within 1 ps, but the top then missed hold by 1.9 ps at
+# the ingress, its stage margin after global routing fell to 51.8% on the
+# egress outputs, and flat timing found two engines whose boundary
+# registers lay beyond the skew bar. The top keeps one tree.
+set block_trunks         0
+set trunk_tolerance      10.0
+
 # No macro of the top is clocked ahead of its registers
 set early_clock_masters  {}
 set early_clock_latency  0.0

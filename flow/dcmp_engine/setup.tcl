@@ -65,7 +65,15 @@ set estimate_from_rules 0
 # M2 0.83, M3 0.58, M4 0.66, M5 0.57 and M6 0.67. Trial t3 of run 25 built
 # the engine with them: the stage margin after global routing then passed
 # (95.2%) but the one after the tree missed (94.6%), and the top built on
-# that engine missed hold on its egress ready paths by 1.3 ps.
+# that engine missed hold on its egress ready paths by 1.3 ps. The shares
+# then also set the clock wires' estimate in the tree, and the tree came
+# out different. They now serve the global-route estimates alone. Trial t5
+# of run 26 built the engine so: placement and the tree came out as
+# without them, every stage margin passed (99.4%, 98.1%, 98.5%), the RC
+# mean read +2.85% and setup and hold at sign-off were +55.0 and +9.9 ps.
+# The top built on that engine met timing (+13.6 and +2.2 ps) but missed
+# its own stage margin after placement (73.6%) and its RC mean (+3.15%),
+# so the engine keeps the one share.
 
 set setup_margin        70.0
 set port_buffer_cell    BUFx4_ASAP7_75t_R

@@ -48,6 +48,97 @@ if {[llength $early_clock_pins]} {
 # tool's make include.
 set clock_skew_options $::env(CLOCK_SKEW_OPTIONS)
 set clock_cells [read_list $tech_dir/cts_cells.txt]
+
+# ----------------------------------------------------------------------
+# Trunks for blocks and registers
+# ----------------------------------------------------------------------
+# A level that sets block_trunks hangs the hardened blocks and its own
+# registers of each clock on two buffers beside the clock pin, and each
+# gets a tree of its own. The registers are later delayed to the blocks'
+# inner clock on their trunk, ahead of the split, which every path between
+# two of them shares, in place of delay chains in the branches that the
+# timing derate counts on both sides of a path.
+proc clock_pin_location {net} {
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 2.0}]
+}
+
+# The net that a trunk's buffer drives, by the buffer's name, since the
+# tree builder makes its nets anew
+proc trunk_net {buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  if {$inst eq "NULL"} {
+    error "trunk buffer $buffer is gone"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "trunk buffer $buffer drives no net"
+}
+
+proc pin_of {iterm} {
+  get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+set tree_nets {}
+set trunks {}
+set trunk_clocks {}
+if {[info exists block_trunks] && $block_trunks} {
+  foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    set root [$block findNet [get_full_name $port]]
+    set block_pins {}
+    set register_pins {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend block_pins [pin_of $iterm]
+      } else {
+        lappend register_pins [pin_of $iterm]
+      }
+    }
+    if {![llength $block_pins]} {
+      lappend tree_nets $root
+      continue
+    }
+    set name [get_full_name $clock]
+    set location [clock_pin_location $root]
+    set block_buffer [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins $block_pins \
+      -location $location -buffer_name ${name}_blocks -net_name ${name}_blocks]
+    set register_buffer [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins $register_pins \
+      -location $location -buffer_name ${name}_registers -net_name ${name}_registers]
+    foreach buffer [list $block_buffer $register_buffer] {
+      lappend tree_nets [trunk_net [get_full_name $buffer]]
+      lappend trunks [get_full_name $buffer]
+    }
+    lappend trunk_clocks $name
+    puts "$name: [llength $block_pins] block clock pins and [llength $register_pins] others on two trunks"
+  }
+  # Nets behind gates and buffers of the design get trees too
+  set todo $tree_nets
+  set tree_nets {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  set clock_skew_options [concat $clock_skew_options -clk_nets [list [lmap net $tree_nets {$net getName}]]]
+  puts "trees on [llength $tree_nets] nets"
+}
+
 clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_max_skew {*}$clock_skew_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -75,12 +166,74 @@ proc mean_register_arrival {clock scene} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Registers on their trunk meet the blocks' inner clock: the mean of
+# each block's clock pin arrival and the insertion delay of its view at
+# the slow corner (the level's block views, ENGINE_VIEWS_DIR), by buffers
+# at the root of whichever trunk arrives early.
+proc view_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    set open  [string first "values(\"" $text $start]
+    if {$start < 0 || $open < 0} {
+      error "no $kind in $lib_file"
+    }
+    set close [string first "\"" $text [expr {$open + 8}]]
+    set values [split [string range $text [expr {$open + 8}] [expr {$close - 1}]] ,]
+    # the first table is the rising edge; its column at 20 ps of input transition
+    lappend delays [lindex $values 3]
+  }
+  expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
+}
+
+proc block_inner_arrival {clock scene} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [get_name [sta::db_inst_to_sta $inst]]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] != 1} continue
+      set master [[$inst getMaster] getName]
+      lappend arrivals [expr {[clock_arrival $pin $scene] + [view_insertion $::env(ENGINE_VIEWS_DIR)/${master}_slow.lib]}]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+if {[llength $trunks]} {
+  lassign $trunks block_trunk register_trunk
+  set clock [lindex $trunk_clocks 0]
+  set stages 0
+  while 1 {
+    set blocks    [block_inner_arrival $clock slow]
+    set registers [mean_register_arrival $clock slow]
+    if {abs($blocks - $registers) <= $trunk_tolerance} break
+    if {[incr stages] > 40} {
+      error "$clock: trunks not met with 40 buffers"
+    }
+    set early [trunk_net [expr {$registers < $blocks ? $register_trunk : $block_trunk}]]
+    foreach iterm [$early getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set location [list [expr {[lindex [$driver getAvgXY] 1] / double($dbu)}] \
+      [expr {[lindex [$driver getAvgXY] 2] / double($dbu)}]]
+    insert_buffer -buffer_cell [lindex $clock_cells 0] -net [get_nets [$early getName]] -location $location \
+      -buffer_name ${clock}_trunk_delay
+    estimate_parasitics -placement
+  }
+  puts "$clock: $stages buffers on the trunks, registers at [format %.1f [mean_register_arrival $clock slow]] ps,\
+    blocks' inner clock at [format %.1f [block_inner_arrival $clock slow]] ps"
+}
+
 foreach {follower leader} $following_clocks {
   set target [mean_register_arrival $leader slow]
   set port   [lindex [get_property [get_clocks $follower] sources] 0]
   set root   [$block findNet [get_full_name $port]]
-  set port_box [[lindex [$root getBTerms] 0] getBBox]
-  set location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) + 2.0}]]
+  set location [clock_pin_location $root]
   set stages 0
   while {[mean_register_arrival $follower slow] < $target - $follow_tolerance} {
     if {[incr stages] > 100} {

@@ -42,7 +42,15 @@ foreach corner {slow fast} {
 # from the placement, and the technology set-up's scaled copy of it for
 # estimates from the global routes (kind global_routing). A later
 # set_wire_rc ends the rules, so a script calls this again after one.
+#
+# A level's own shares of taken tracks by layer (routed_track_shares) serve
+# the estimates from the global routes alone, whose wires have a layer:
+# they were fitted on global-route lengths by layer. Placement, the clock
+# tree and the repairs before global routing keep the set-up's values.
 proc set_wire_estimates {{kind placement}} {
+  if {$kind eq "global_routing" && [info exists ::routed_track_shares]} {
+    set_track_shares $::routed_track_shares
+  }
   if {[info exists ::estimate_from_rules] && $::estimate_from_rules} {
     source $::env(ESTIMATE_RULES_SCRIPT)
     if {$kind eq "global_routing"} {
@@ -56,9 +64,6 @@ proc set_wire_estimates {{kind placement}} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::tech_dir/layer_rc.tcl
-  if {[info exists ::routed_track_shares]} {
-    set_track_shares $::routed_track_shares
-  }
   set_wire_estimates
   foreach pattern [read_list $::tech_dir/dont_use.txt] {
     set cells [get_lib_cells -quiet $pattern]
