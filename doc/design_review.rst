@@ -188,6 +188,13 @@ The following findings are not yet fully covered.
   layout and must be written again for any other. ``make
   measure-handoff-sdc`` compares them port by port with the repository's
   SDC on the final layout of each level.
+* The hold of the top's egress data outputs lies within a few picoseconds
+  of 0 ps before routing, so the hold repair on the global routes puts
+  delay cells on hundreds of them in one build and on none in another. On
+  the top built on the engine of trial t5 (run 26), whose views' clock
+  paths differ from run 25's by up to 1.5 ps, it put them on 346 of the
+  512, and the top's stage margin after placement fell to 73.6%. The
+  top's margins and RC figures are therefore those of one build.
 * The global-route estimate reads engine nets longer than 50 um about 7%
   below their extraction and nets of 5 to 20 um about 1% above (run 25),
   since the long nets run in the macro channels beside each other and jog

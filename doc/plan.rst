@@ -549,6 +549,25 @@ the top's insertion delay. With the LVT clock tree of run 08, about 800 ps
 deep, the top landed only 82.6% after placement and 49.8% after global
 routing.
 
+The top's margin after placement rests on its egress outputs, whose hold is
+close to 0 ps before routing. The top's registers are clocked about 670 ps
+after the clock pin at the slow corner, behind chains of delay buffers that
+match the engines' inner clock, one chain for each branch. A port path
+shares little of the tree with its reference register, so the 5% derates,
+less the credit for the common part, take about 33 ps of it at the slow
+corner and about 20 ps at the fast corner. On the layout of run 25 the hold
+repair on the global routes put no delay cells on ``m_axis_tdata``, and
+those outputs landed 47 ps below their placement slack. On the top built on
+the engine of trial t5 (run 26), whose views' clock paths differ from run
+25's by up to 1.5 ps, the estimate read those outputs' hold at -2.5 ps, the
+repair put delay cells on 346 of them (243 in the final layout), and their
+setup at sign-off fell about 70 ps below the placement slack, so 232 of them
+missed. A top whose registers hang on a trunk of their own, delayed there to
+the engines' inner clock (the flow option ``block_trunks``, trial t8 of run
+26), did not help: the registers' own tree is about 460 ps deep, so a port
+path still shares little of it, and its outputs missed the margin after
+global routing instead (51.8%).
+
 7 Verification
 ==============
 
@@ -702,9 +721,19 @@ M7    not routed            0.50
 With the one share, the engine's global-route estimate reads nets longer
 than 50 um about 7% below their extraction, and the top's stays within 3%
 up to 100 um. The engine's long nets run in the macro channels beside each
-other and jog between tracks. Neither level uses its own shares. An engine
-built with them met the stage margin after global routing but missed the
-one after the tree, and the top built on it missed hold (run 25).
+other and jog between tracks. A level's own shares serve the estimates
+from the global routes alone, since they were fitted on global-route
+lengths by layer. Placement, the clock tree and the repairs before global
+routing keep the values above. In run 25 the shares also set the clock
+wires' estimate before the tree, and an engine built with them came out
+with another tree: it met the stage margin after global routing but missed
+the one after the tree, and the top built on it missed hold. Built with the
+shares on its global routes alone (run 26), the engine kept its placement
+and tree, met every stage margin (99.4%, 98.1% and 98.5%) and read the
+worst paths +2.85% slow. The top built on that engine met setup and hold
+but missed its own stage margin after placement (73.6%) and its RC mean
+(+3.15%), for the reason given in section 6.6, so neither level uses its
+own shares.
 
 A level can instead estimate its wires from the extraction rules themselves
 (the setting ``estimate_from_rules``): the kit's rules on the placement,

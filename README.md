@@ -83,7 +83,8 @@ Integration Notes. Both are in `doc/`.
 ## Open items
 
 The layouts and figures above come from run 25 at commit cbd04f9. The commits after it
-change documents, records and the pending list only. Release 1.0 (tag `v1.0`, commit
+change documents, records, the pending list and flow options that are off at both
+levels; with those options off, both levels rebuilt to the layouts of run 25 (run 26). Release 1.0 (tag `v1.0`, commit
 a149c43, run 21) is the earlier release. On the layouts of runs 24 and 25, which are the
 same, the engine's release run (`signoff run signoff/dcmp_engine.toml --release`) says
 SIGNOFF PASS with 28 checks (run 24), and the top's says SIGNOFF FAIL with 28 checks
@@ -94,7 +95,8 @@ Open:
 
 - the top's all-modules mutant draw, 23 of 30 against 26. Survivors 0, 3 and 15 are
   proved equivalent by `make mutant-proofs`, which the sign-off command cannot do at
-  this size (a `tool:` row, tried again with the command's version 1.6d in run 24).
+  this size (a `tool:` row, tried again with the command's version 1.6d in runs 24
+  and 26).
   Survivor 10 was proved only under an input rule. Survivor 25 changes a byte past the
   payload end, which 13,164 probe packets never showed at the ports (run 23). Two
   survivors (4 and 13) left every output and cycle count unchanged in three probe sets
@@ -112,7 +114,11 @@ Open:
   shares of taken tracks fitted on the engine for each layer (run 25), the margin after
   global routing passed (95.2%) and the one after the tree missed (94.6%), on the
   output register, whose read data runs about 220 um down and up a macro channel; the
-  top built on that engine missed hold by 1.3 ps.
+  top built on that engine missed hold by 1.3 ps. With the shares on the global-route
+  estimates alone (run 26), the engine kept its placement and tree and met every stage
+  margin (99.4%, 98.1%, 98.5%), with an RC mean of +2.85% and setup and hold of +55.0
+  and +9.9 ps, but the top built on it missed its own stage margin after placement
+  (73.6%) and its RC mean (+3.15%), so the engine keeps the one share.
 
 Weaknesses:
 
@@ -129,7 +135,13 @@ Weaknesses:
 - the engine's global-route estimate reads nets longer than 50 um about 7% below
   their extraction, and nets of 5 to 20 um about 1% above (run 25).
 - the top's stage margins and flat hold depend on the engine build as well: on the
-  trial engine of run 25 they fell to 77.3%, 89.1% and 94.6%, and -5.1 ps.
+  trial engine of run 25 they fell to 77.3%, 89.1% and 94.6%, and -5.1 ps. On the trial
+  engine of run 26 the margin after placement fell to 73.6%: the hold of the egress data
+  outputs lies within a few picoseconds of 0 ps before routing, and that build's hold
+  repair on the global routes put delay cells on 346 of the 512, which cost them 18 ps of
+  setup at sign-off on the median. A top whose registers hang on a clock trunk of their own
+  (run 26) did not widen these windows, since the registers' own tree is about 460 ps
+  deep.
 
 ## Layout of the repository
 
