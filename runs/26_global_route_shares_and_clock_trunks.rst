@@ -132,13 +132,32 @@ built the top so, on the engine of run 25:
 The registers' own tree is as deep as the chains were, so the shared part
 of a port path grew little. The option stays off.
 
-4 Not checked
+4 Clean run
+===========
+
+Both levels were rebuilt from a clean clone of commit c8361e3 by ``make
+signoff SIGNOFF_OPTIONS=--record``, beside a CI run for its first 15
+minutes. It took 2 hours 11 minutes and ended with status 2, from the
+engine's stage-margin script::
+
+    SIGNOFF PASS dcmp_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    OPEN  mutants      1 of 2 items passed, 820 s
+    SIGNOFF OPEN dcmp_cluster (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  dcmp_engine: route: 88.3% landed within 20 ps, 95% needed
+
+The final DEF files of both levels equal run 25's, ``runs/signoff.csv``
+did not change, and the run's log differs from run 25's only in the order
+of jobs that ran side by side and in their times. The top's mutant check ran in the
+whole run and caught 23 of 30 again. CI on a clean clone of the same
+commit passed in 14.6 minutes.
+
+5 Not checked
 =============
 
 The trials were judged by the sign-off command's parasitics and slack
 checks and the project's measurements alone; their DRC, LVS, power and IR
-drop were not run. No whole sign-off run was made: the committed flow
-rebuilds the layouts of run 25 (section 2.1), whose figures stand. The
-cause given in section 2.2 rests on one output path read at both stages
-and the count of delay cells on all of them; the other outputs' hold
-before routing was not read one by one.
+drop were not run. The cause given in section 2.2 rests on one output path
+read at both stages and the count of delay cells on all of them; the other
+outputs' hold before routing was not read one by one. The GDS files of the
+clean run were not compared with run 25's byte for byte, since they differ
+in their time stamps.

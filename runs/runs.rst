@@ -70,6 +70,8 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                                                                                           of 20
 26 trials t5, t6, t8               ce66acc, with    routed, timing runs        +3.6 to   not run   -1.9 to  not read not run t5 engine and top, t6 top
                                    settings changed                            +55.0 ps            +9.9 ps                   shares, t8 top trunks
+26 engine clean run                c8361e3          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
+26 top clean run                   c8361e3          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -130,5 +132,6 @@ Run 24, Estimates from Rules     engine estimates from the extraction rules, the
 Run 25, Track Shares and Run     resolved SDC check, the worst-pair chunk, track shares by layer,
                                  the top's release verdict, the clean run of cbd04f9
 Run 26, Shares and Trunks        the mutant check again, track shares on global routes alone
-                                 (ce66acc), trials with them, the top on two clock trunks
+                                 (ce66acc), trials with them, the top on two clock trunks, the
+                                 clean run of c8361e3
 ================================ ==============================================================

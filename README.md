@@ -12,8 +12,8 @@ SRAMs (128 macros in all).
 
 ![Cluster after routing](doc/images/cluster_small.png)
 
-*The cluster's final layout (clean run 25, commit cbd04f9, whose layout equals run 23's, from
-which the picture was drawn): eight engines (pink) in
+*The cluster's final layout (clean run 26, commit c8361e3, whose layout equals runs 23 to 25,
+from run 23 of which the picture was drawn): eight engines (pink) in
 two mirrored rows, each with its 16 window SRAMs (blue) and its logic band facing the
 spine that holds the top logic; ingress on the west edge, egress on the east edge,
 AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Drawn by
@@ -21,9 +21,9 @@ AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Dra
 `doc/images/cluster_placed.png` and `doc/images/engine_placed.png`.*
 
 **The design is not signed off.** Both levels were rebuilt from one clean clone of
-commit cbd04f9 by `make signoff SIGNOFF_OPTIONS=--record` in 2 hours 15 minutes (run 25 of the
-run log in `runs/`), with the same layouts and figures as runs 23 and 24 (none of the
-recorded figures in `runs/signoff.csv` changed). The engine's whole run says SIGNOFF
+commit c8361e3 by `make signoff SIGNOFF_OPTIONS=--record` in 2 hours 11 minutes (run 26 of the
+run log in `runs/`), with the same layouts (the same DEF files) and figures as runs 23 to 25
+(none of the recorded figures in `runs/signoff.csv` changed). The engine's whole run says SIGNOFF
 PASS: setup +36.7 ps, hold +9.0 ps, DRC and LVS clean, IR drop 0.26%. The top's whole
 run says SIGNOFF OPEN: 27 checks pass (setup +5.8 ps, hold +5.6 ps, DRC and LVS clean,
 IR drop 0.58%, the engine views and the level check included), and its all-modules
@@ -31,7 +31,7 @@ mutant draw catches 23 of 30 against a bar of 26. The sign-off command does not 
 prove survivors equivalent at this size. The project's own proofs (`make
 mutant-proofs`) show that three of the survivors change no output, which would make the
 draw 23 of 27 (85.2%, bar 85%). That row is open with a `tool:` reason, and the top's
-release run says SIGNOFF FAIL on it alone (run 25). Of the project's own targets one is
+release run says SIGNOFF FAIL on it alone (run 25, on the same layout). Of the project's own targets one is
 missed: the engine's stage margin after global routing (88.3% against 95%; 99.7% and
 97.8% after placement and the tree). Each open item, with its cause, stands in
 `signoff/pending`, and the section on open items below lists them, with the top's
@@ -39,41 +39,41 @@ narrow hold windows and the engine's long-net estimate as weaknesses.
 
 ## Targets and results
 
-Each figure names the commit and the run of the run log that made it. Run 25 is the
-clean run of commit cbd04f9, and its measurements come from `make signoff` in the same
-clone. Runs 23 and 24, of commits 5104692 and 4034170, gave the same figures. Paths through the window SRAMs, and the SRAM power, rest on the typical-only
+Each figure names the commit and the run of the run log that made it. Run 26 is the
+clean run of commit c8361e3, and its measurements come from `make signoff` in the same
+clone. Runs 23, 24 and 25, of commits 5104692, 4034170 and cbd04f9, gave the same figures. Paths through the window SRAMs, and the SRAM power, rest on the typical-only
 SRAM view, so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | cbd04f9, run 25 (`signoff run signoff/dcmp_engine.toml`) |
-| top sign-off | SIGNOFF PASS | open: SIGNOFF OPEN, 27 checks passed, the mutant draw open (`tool:` row); the release run says SIGNOFF FAIL on that row alone | cbd04f9, run 25 |
-| engine setup slack, SS, every mode | 0 ps | +36.7 ps | cbd04f9, run 25 |
-| engine hold slack, SS, TT and FF | 0 ps | +9.0 ps (FF) | cbd04f9, run 25 |
-| top setup slack, SS | 0 ps | +5.8 ps (`m_axis_tready` to the egress read pointer) | cbd04f9, run 25 |
-| top hold slack, SS, TT and FF | 0 ps | +5.6 ps (FF, the same paths) | cbd04f9, run 25 |
-| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +5.6 ps setup, +3.5 ps hold; engines +36.3 ps, +9.0 ps | cbd04f9, run 25 (`make measure-flat`) |
-| copy latency | at most 13 cycles | 10 cycles, asserted exactly | cbd04f9, run 25 (engine bench `test=copy_latency`) |
-| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | cbd04f9, run 25 (cluster bench `test=workload`, goal of the top's run) |
-| engine utilization | 52% | 52.92% | cbd04f9, run 25 |
-| outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | cbd04f9, run 25 (goals) |
-| channels between engines | at most 12 um | 11.664 um | cbd04f9, run 25 (`make route-cluster`) |
-| SLVT share | at most 32% | engine 20.71%, top 9.88% | cbd04f9, run 25 (`make measure-vt`) |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.222% VDD, 0.257% VSS; top 0.581% VDD, 0.478% VSS (estimates) | cbd04f9, run 25 |
-| power, TT, workload | reported | engine 112.0 mW, top 933.8 mW (estimates, typical-only SRAM power) | cbd04f9, run 25 |
-| port-register skew | 5% of the period or 30 ps | engine 12.2 ps, top 9.7 ps (sign-off) | cbd04f9, run 25 |
-| DRC and LVS | clean | clean at both levels (DRC on the sign-off command's sample: 146 of 729 engine windows, 1,524 of 7,616 top windows) | cbd04f9, run 25 |
-| engine size (planned 28,000 instances) | corrected at first synthesis | 61,272 cells synthesized, 90,926 in the final layout, fill, decap and taps aside | cbd04f9, run 25 |
-| top size (planned 16,000 instances) | corrected at first synthesis | 42,602 cells synthesized, 63,386 in the final layout | cbd04f9, run 25 |
-| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | cbd04f9, run 25 (`make scan-shift`) |
-| four-state reset checks | no unknown control output after reset | pass at both levels | cbd04f9, run 25 (`make xcheck-engine xcheck-cluster`) |
-| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.6% and 99.1% | cbd04f9, run 25 |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | cbd04f9, run 25 (`make mutant-proofs` in CI) |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | c8361e3, run 26 (`signoff run signoff/dcmp_engine.toml`) |
+| top sign-off | SIGNOFF PASS | open: SIGNOFF OPEN, 27 checks passed, the mutant draw open (`tool:` row); the release run says SIGNOFF FAIL on that row alone | c8361e3, run 26; release run: 4034170, run 25, same layout |
+| engine setup slack, SS, every mode | 0 ps | +36.7 ps | c8361e3, run 26 |
+| engine hold slack, SS, TT and FF | 0 ps | +9.0 ps (FF) | c8361e3, run 26 |
+| top setup slack, SS | 0 ps | +5.8 ps (`m_axis_tready` to the egress read pointer) | c8361e3, run 26 |
+| top hold slack, SS, TT and FF | 0 ps | +5.6 ps (FF, the same paths) | c8361e3, run 26 |
+| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +5.6 ps setup, +3.5 ps hold; engines +36.3 ps, +9.0 ps | c8361e3, run 26 (`make measure-flat`) |
+| copy latency | at most 13 cycles | 10 cycles, asserted exactly | c8361e3, run 26 (engine bench `test=copy_latency`) |
+| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | c8361e3, run 26 (cluster bench `test=workload`, goal of the top's run) |
+| engine utilization | 52% | 52.92% | c8361e3, run 26 |
+| outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | c8361e3, run 26 (goals) |
+| channels between engines | at most 12 um | 11.664 um | c8361e3, run 26 (`make route-cluster`) |
+| SLVT share | at most 32% | engine 20.71%, top 9.88% | c8361e3, run 26 (`make measure-vt`) |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.222% VDD, 0.257% VSS; top 0.581% VDD, 0.478% VSS (estimates) | c8361e3, run 26 |
+| power, TT, workload | reported | engine 112.0 mW, top 933.8 mW (estimates, typical-only SRAM power) | c8361e3, run 26 |
+| port-register skew | 5% of the period or 30 ps | engine 12.2 ps, top 9.7 ps (sign-off) | c8361e3, run 26 |
+| DRC and LVS | clean | clean at both levels (DRC on the sign-off command's sample: 146 of 729 engine windows, 1,524 of 7,616 top windows) | c8361e3, run 26 |
+| engine size (planned 28,000 instances) | corrected at first synthesis | 61,272 cells synthesized, 90,926 in the final layout, fill, decap and taps aside | c8361e3, run 26 |
+| top size (planned 16,000 instances) | corrected at first synthesis | 42,602 cells synthesized, 63,386 in the final layout | c8361e3, run 26 |
+| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | c8361e3, run 26 (`make scan-shift`) |
+| four-state reset checks | no unknown control output after reset | pass at both levels | c8361e3, run 26 (`make xcheck-engine xcheck-cluster`) |
+| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.6% and 99.1% | c8361e3, run 26 |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | c8361e3, run 26 (`make mutant-proofs` in CI) |
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
-| layer RC correlation | mean within 3%, 95% within 8% | engine -0.47%, 99.6%; top +2.09%, 97.5% | cbd04f9, run 25 (`make measure-rc`) |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.7%, 97.8% and 88.3% after placement, tree and global route (missed after global route); top 97.6%, 99.9% and 98.6% | cbd04f9, run 25 (`make measure-margins`) |
-| resolved hand-off SDC | the repository's SDC, readable alone | every port's setup and hold slack within 0.01 ps of the repository's SDC, both levels, both modes, SS and FF | cbd04f9, run 25 (`make measure-handoff-sdc`) |
-| CI wall time | about 20 minutes | 18.6 minutes at cbd04f9, beside the top's release run (11.3 minutes alone at 85dd82c) | cbd04f9 (`.ci/run`) |
+| layer RC correlation | mean within 3%, 95% within 8% | engine -0.47%, 99.6%; top +2.09%, 97.5% | c8361e3, run 26 (`make measure-rc`) |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.7%, 97.8% and 88.3% after placement, tree and global route (missed after global route); top 97.6%, 99.9% and 98.6% | c8361e3, run 26 (`make measure-margins`) |
+| resolved hand-off SDC | the repository's SDC, readable alone | every port's setup and hold slack within 0.01 ps of the repository's SDC, both levels, both modes, SS and FF | c8361e3, run 26 (`make measure-handoff-sdc`) |
+| CI wall time | about 20 minutes | 14.6 minutes at c8361e3, beside the clean run 26 (11.3 minutes alone at 85dd82c) | c8361e3 (`.ci/run`) |
 
 Run records and the table of runs are in `runs/`. The per-layer RC table and its
 derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
@@ -82,11 +82,11 @@ Integration Notes. Both are in `doc/`.
 
 ## Open items
 
-The layouts and figures above come from run 25 at commit cbd04f9. The commits after it
-change documents, records, the pending list and flow options that are off at both
-levels; with those options off, both levels rebuilt to the layouts of run 25 (run 26). Release 1.0 (tag `v1.0`, commit
+The layouts and figures above come from the clean run 26 at commit c8361e3, whose
+layouts equal run 25's; the flow options that commit ce66acc adds are off at both
+levels. The commits after c8361e3 change documents only. Release 1.0 (tag `v1.0`, commit
 a149c43, run 21) is the earlier release. On the layouts of runs 24 and 25, which are the
-same, the engine's release run (`signoff run signoff/dcmp_engine.toml --release`) says
+same as run 26's, the engine's release run (`signoff run signoff/dcmp_engine.toml --release`) says
 SIGNOFF PASS with 28 checks (run 24), and the top's says SIGNOFF FAIL with 28 checks
 passed and the mutant draw failed, as the open `tool:` row must under the release bars
 (run 25).
@@ -101,8 +101,8 @@ Open:
   payload end, which 13,164 probe packets never showed at the ports (run 23). Two
   survivors (4 and 13) left every output and cycle count unchanged in three probe sets
   each. In the whole run of run 24 the check did not run at all, because the command's
-  RTL reader stopped with a heap error; in run 25 and the release run it ran and gave
-  23 of 30 again.
+  RTL reader stopped with a heap error; in runs 25 and 26 and the release run it ran
+  and gave 23 of 30 again.
 - the engine's stage margin after global routing, 88.3% against 95%. The misses lie
   on long nets through the macro channels, whose detailed routes jog round their
   neighbours and read up to 27% more capacitance than the global routes. Eight trial
@@ -171,8 +171,8 @@ the four-state checks and the proofs of the equivalent top mutants.
 `.ci/run` installs what it needs and calls it. `make signoff` rebuilds both levels to
 GDS, the top's scripted change included, runs the sign-off command on both levels and
 then the project's own scripts (scan shift, four-state checks, Vt mix, port skew,
-stage margins, RC correlation, flat timing and the resolved SDC comparison). In run 25 the layouts and both whole
-runs took 2 hours 15 minutes (2 hours 33 minutes in run 24, 2 hours 17 minutes in run 23). `make views` writes the hand-off views into `build/handoff/`, with an SDC for each mode
+stage margins, RC correlation, flat timing and the resolved SDC comparison). In run 26 the layouts and both whole
+runs took 2 hours 11 minutes (2 hours 15 minutes in run 25, 2 hours 33 minutes in run 24). `make views` writes the hand-off views into `build/handoff/`, with an SDC for each mode
 and sign-off corner whose port delays are resolved, `make
 route-pictures` draws the pictures, and `make help` lists the other targets.
 
