@@ -57,6 +57,24 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set csr  [at_mean_arrival csr_clk]
 
+# Before the tree is built, the egress outputs' setup budget holds 40 ps
+# more. Without a tree the budgets count from the ideal clock edge; once
+# it is built they count from the registers' mean arrival, and the
+# derates act on about 650 ps of latency at both ends of a port path with
+# no common path credited. On the layout of run 26, sign-off read the
+# egress outputs 47 ps below their placement estimate at the median, and
+# hold delay cells that the repair after the tree put on those outputs
+# then took them past the placement stage margin. Once the tree is built,
+# and at sign-off, the budgets below stand alone. The ingress and the
+# egress ready input keep theirs: with 40 ps more before the tree, the
+# repair on placement made the ready paths so fast that hold missed on
+# them by 10.4 ps at sign-off (trial t11 of run 27).
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set egress_allowance 40
+} else {
+  set egress_allowance 0
+}
+
 # Ingress, 45% of core_clk
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay  {*}$core -max 420 $ingress_inputs
@@ -66,7 +84,7 @@ set_output_delay {*}$core -min 0   [get_ports s_axis_tready]
 
 # Egress, 65% of core_clk
 set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid m_axis_tid[*] m_axis_tuser[*]}]
-set_output_delay {*}$core -max 609 $egress_outputs
+set_output_delay {*}$core -max [expr {609 + $egress_allowance}] $egress_outputs
 set_output_delay {*}$core -min 0   $egress_outputs
 set_input_delay  {*}$core -max 609 [get_ports m_axis_tready]
 set_input_delay  {*}$core -min 0   [get_ports m_axis_tready]

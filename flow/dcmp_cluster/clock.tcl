@@ -30,9 +30,18 @@ set early_clock_latency  0.0
 set following_clocks     {csr_clk core_clk}
 set follow_tolerance     10.0
 
-# Hold repair keeps a few picoseconds in hand for flat timing with the
-# engines.
-set hold_margin          5.0
+# Hold repair before detailed routing keeps the routed margin below and
+# 4 ps more for the spread of the global-route estimate, as in the engine.
+# With 5 ps here and the egress budget of the constraints before the
+# tree, the repair on routed wires put in 177 delay cells after the last
+# estimate, and sign-off read every egress output 31 to 55 ps below its
+# global-route slack (trial t13 of run 27). The margin also keeps a few
+# picoseconds in hand for flat timing with the engines.
+set hold_margin          12.0
+
+# Setup slack that hold repair leaves at every endpoint: the 20 ps margin
+# of the global-route stage
+set hold_setup_margin    20.0
 
 # The ingress ports' buffers keep their size in hold repair, which puts
 # delay cells in behind them instead. Sized into a delay cell, an ingress

@@ -91,11 +91,22 @@ puts "eco: $swapped cells take a faster flavour"
 # cell, or a slower flavour, on the cells that drive it alone, from its
 # D pin back (a plain buffer steps to the shortest delay cell), one step
 # at a time, where its setup slack stays at eco_hold_setup_floor or above
-# and the design's worst hold does not fall. The router reads setup on
-# these paths up to 12 ps better than sign-off (17.1 against 5.8 ps on the
-# layout of run 23 before this step), so the floor keeps 18 ps here.
-set eco_hold_target      6.0
-set eco_hold_setup_floor 18.0
+# and the design's worst hold does not fall. Where no such step is left,
+# the cells on its path that drive other endpoints too take a slower
+# flavour, each round the one that gains the most hold for the setup it
+# costs, where every endpoint that the cell reaches keeps the floor.
+# The router read setup on these paths 11.3 ps better than sign-off on
+# the layout of run 23 (17.1 against 5.8 ps) and within 2 ps of it on the
+# trials of run 27 (16.2 against 14.6 ps on trial t15). On those trials,
+# with the cells that drive an endpoint alone, flat timing read hold
+# 1.0 ps short with a floor of 18 ps and 0.7 ps short with 10 ps; with
+# the shared cells as well it met (+0.8 ps). At the difference of run 23
+# the floor could leave a ready path about 1 ps short of setup at
+# sign-off, which sign-off would show. The target keeps the 2.7 ps by
+# which flat timing read these registers worse than the top alone (run
+# 27).
+set eco_hold_target      8.0
+set eco_hold_setup_floor 10.0
 set delay_steps     {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 proc longer_delay_master {name} {
@@ -145,6 +156,69 @@ proc private_cells {path} {
   return $cells
 }
 
+# Cells on the path from its D pin back that drive other endpoints too,
+# up to the start of the path; the launching register is left out.
+proc shared_cells {path} {
+  set cells {}
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isSequential]} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] > 1} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Register inputs and output ports that a cell reaches through logic
+proc fanout_endpoints {inst} {
+  set endpoints {}
+  set seen [dict create]
+  set front [list $inst]
+  while {[llength $front] && [llength $endpoints] < 2000} {
+    set next {}
+    foreach cell $front {
+      foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        set net [$out getNet]
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend endpoints [get_ports [$bterm getName]]
+          }
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          if {[[$load_inst getMaster] isSequential] || [[$load_inst getMaster] isBlock]} {
+            set name [string map {[ \\[ ] \\]} [$load_inst getName]/[[$load getMTerm] getName]]
+            lappend endpoints [get_pins $name]
+          } elseif {![dict exists $seen [$load_inst getName]]} {
+            dict set seen [$load_inst getName] 1
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $endpoints
+}
+
+proc least_setup_ps {endpoints} {
+  set least 1e9
+  foreach endpoint $endpoints {
+    set slack [get_property $endpoint slack_max]
+    if {$slack ne "" && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
 set lengthened 0
 set hold_paths [find_timing_paths -path_delay min -scene fast -group_path_count $eco_path_count \
   -endpoint_path_count 1 -slack_max $eco_hold_target]
@@ -171,6 +245,44 @@ foreach hold_path $hold_paths {
       puts "eco: [$cell getName] [$old_master getName] -> [$step getName],\
         hold [format %.2f $hold_before] -> [format %.2f [endpoint_hold_ps $hold_endpoint]] ps"
     }
+  }
+  # Cells shared with other endpoints: each round tries the next slower
+  # flavour of each, and keeps the one that gains the most hold for the
+  # setup it costs, where every endpoint that the cell reaches keeps the
+  # setup floor and the design's worst hold does not fall.
+  set shared [shared_cells $hold_path]
+  set reached [dict create]
+  foreach cell $shared {
+    dict set reached [$cell getName] [fanout_endpoints $cell]
+  }
+  while {[endpoint_hold_ps $hold_endpoint] < $eco_hold_target} {
+    set hold_before [endpoint_hold_ps $hold_endpoint]
+    set worst_before [worst_hold_ps]
+    set best ""
+    set best_rate 0.0
+    foreach cell $shared {
+      set old_master [$cell getMaster]
+      set step [slower_flavour_master [$old_master getName]]
+      if {$step eq ""} continue
+      set endpoints [dict get $reached [$cell getName]]
+      set setup_before [least_setup_ps $endpoints]
+      $cell swapMaster $step
+      set gain [expr {[endpoint_hold_ps $hold_endpoint] - $hold_before}]
+      set setup_after [least_setup_ps $endpoints]
+      set cost [expr {max($setup_before - $setup_after, 0.01)}]
+      if {$setup_after >= $eco_hold_setup_floor && $gain > 0 && [worst_hold_ps] >= $worst_before &&
+          $gain / $cost > $best_rate} {
+        set best [list $cell $old_master $step [llength $endpoints]]
+        set best_rate [expr {$gain / $cost}]
+      }
+      $cell swapMaster $old_master
+    }
+    if {$best eq ""} break
+    lassign $best cell old_master step count
+    $cell swapMaster $step
+    incr lengthened
+    puts "eco: [$cell getName] [$old_master getName] -> [$step getName], shared by $count endpoints,\
+      hold [format %.2f $hold_before] -> [format %.2f [endpoint_hold_ps $hold_endpoint]] ps"
   }
 }
 puts "eco: $lengthened cells take a longer delay or a slower flavour"
