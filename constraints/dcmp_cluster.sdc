@@ -59,11 +59,12 @@ set csr  [at_mean_arrival csr_clk]
 
 # Before the tree is built, the egress outputs' setup budget holds 40 ps
 # more. Without a tree the budgets count from the ideal clock edge; once
-# it is built they count from the registers' mean arrival, and the
-# derates act on about 650 ps of latency at both ends of a port path with
-# no common path credited. On the layout of run 26, sign-off read the
-# egress outputs 47 ps below their placement estimate at the median, and
-# hold delay cells that the repair after the tree put on those outputs
+# it is built they count from a reference register at the mean arrival,
+# and the derates act on about 650 ps of latency at both ends of a port
+# path, of which only the part that the port's register shares with the
+# reference register is credited. On the layout of run 26, sign-off read
+# the egress outputs 47 ps below their placement estimate at the median,
+# and hold delay cells that the repair after the tree put on those outputs
 # then took them past the placement stage margin. Once the tree is built,
 # and at sign-off, the budgets below stand alone. The ingress and the
 # egress ready input keep theirs: with 40 ps more before the tree, the

@@ -32,11 +32,10 @@ set follow_tolerance     10.0
 
 # Hold repair before detailed routing keeps the routed margin below and
 # 4 ps more for the spread of the global-route estimate, as in the engine.
-# With 5 ps here and the egress budget of the constraints before the
-# tree, the repair on routed wires put in 177 delay cells after the last
-# estimate, and sign-off read every egress output 31 to 55 ps below its
-# global-route slack (trial t13 of run 27). The margin also keeps a few
-# picoseconds in hand for flat timing with the engines.
+# With 5 ps here, the repair on routed wires put 177 delay cells in after
+# the last estimate (trial t13 of run 27); with 12 ps it put in 2 or 3
+# (trials t15 and t16). The margin also keeps a few picoseconds in hand
+# for flat timing with the engines.
 set hold_margin          12.0
 
 # Setup slack that hold repair leaves at every endpoint: the 20 ps margin
