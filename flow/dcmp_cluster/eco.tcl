@@ -142,16 +142,27 @@ proc slower_flavour_master {name} {
   return ""
 }
 
-# Cells that drive this endpoint alone, from its D pin back
-proc private_cells {path} {
+# The cells on a path from its D pin back, each with the count of loads
+# on its output; ports are left out.
+proc path_cells {path} {
   set cells {}
   set points [get_property $path points]
   for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
     set pin [get_property [lindex $points $index] pin]
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads] != 1} break
-    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend cells [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] [llength $loads]]
+  }
+  return $cells
+}
+
+# Cells that drive this endpoint alone, from its D pin back
+proc private_cells {path} {
+  set cells {}
+  foreach entry [path_cells $path] {
+    lassign $entry inst loads
+    if {$loads != 1} break
+    lappend cells $inst
   }
   return $cells
 }
@@ -160,14 +171,9 @@ proc private_cells {path} {
 # up to the start of the path; the launching register is left out.
 proc shared_cells {path} {
   set cells {}
-  set points [get_property $path points]
-  for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
-    set pin [get_property [lindex $points $index] pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isSequential]} continue
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads] > 1} {
+  foreach entry [path_cells $path] {
+    lassign $entry inst loads
+    if {$loads > 1 && ![[$inst getMaster] isSequential]} {
       lappend cells $inst
     }
   }
