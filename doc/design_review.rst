@@ -188,15 +188,24 @@ The following findings are not yet fully covered.
   layout and must be written again for any other. ``make
   measure-handoff-sdc`` compares them port by port with the repository's
   SDC on the final layout of each level.
-* The hold of the top's egress data outputs lies within a few picoseconds
-  of 0 ps before routing, so the hold repair on the global routes puts
-  delay cells on hundreds of them in one build and on none in another. On
-  the top built on the engine of trial t5 (run 26), whose views' clock
-  paths differ from run 25's by up to 1.5 ps, it put them on 346 of the
-  512, and the top's stage margin after placement fell to 73.6%. The
-  top's margins and RC figures are therefore those of one build.
+* The top's port budgets count from one reference register near the mean
+  clock arrival, which each timing session picks from its own arrivals,
+  and a port path is credited with the clock path that its register
+  shares with that register: 19 to 67 ps at the slow corner, depending on
+  the pick (run 27). On two trials of run 27 the egress outputs read 40 to
+  48 ps worse at sign-off than on the global routes for that reason alone,
+  and on the final layout of run 27 the project's flat timing and the
+  sign-off command picked different registers and read
+  ``m_axis_tdata[424]`` at +0.0 and +64.8 ps. The top's port figures are
+  therefore those of one build and one pick.
+* The egress ready paths meet setup and hold in a window of 12 to 35 ps
+  for each endpoint, in which each picosecond of hold costs 3.6 to 4.3 ps
+  of setup on most of their cells that were tried (run 27). With the settings of run 27 the top built on
+  the engine of run 26 missed hold on them by 1.7 ps (trial t14), and on
+  the adopted layout flat timing reads their hold at +0.8 ps.
 * The global-route estimate reads engine nets longer than 50 um about 7%
   below their extraction and nets of 5 to 20 um about 1% above (run 25),
   since the long nets run in the macro channels beside each other and jog
   between tracks. Per-layer shares fitted on the engine correct the long
-  nets but read the short ones about 8% high, and were not adopted.
+  nets but read the short ones about 8% high. The engine's global-route
+  estimates use them since run 27, and its RC mean reads +2.85%.

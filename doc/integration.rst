@@ -117,15 +117,15 @@ are estimates.
 =========================== ======================================== ========
 figure                      value                                    run
 =========================== ======================================== ========
-static IR drop, engine      0.222% on ``VDD``, 0.257% on ``VSS``     23, 24
-static IR drop, top         0.581% on ``VDD``, 0.478% on ``VSS``     23, 24
-engine power, workload      112.0 mW                                 23, 24
-cluster power, workload, TT 933.8 mW                                 23, 24
+static IR drop, engine      0.221% on ``VDD``, 0.255% on ``VSS``     27
+static IR drop, top         0.588% on ``VDD``, 0.480% on ``VSS``     27
+engine power, workload      112.1 mW                                 27
+cluster power, workload, TT 933.8 mW                                 27
 =========================== ======================================== ========
 
 On the layouts of run 21, 96.1 mW of the engine's 111.4 mW lay in its SRAMs,
 and 894.8 mW of the cluster's 933.9 mW in the engines. That split was not
-taken again in runs 23 and 24.
+taken again in runs 23 to 27.
 
 5 Clocks
 ========
@@ -332,9 +332,13 @@ The register can differ between the slow and the fast corner, so each corner
 has its own file. ``make measure-handoff-sdc`` times the final database and
 SPEF of each level with the repository's SDC of each mode and with the
 resolved file of that mode and corner, and compares the setup and hold slack
-of every port and the worst slack of the level. On the layouts of run 24 all
-eight files agree with the repository's SDC within 0.01 ps. The slow-corner
-file timed at the fast corner differs by up to about 2.7 ps at the engine's
+of every port and the worst slack of the level. On the layouts of runs 24 to
+27 all eight files agree with the repository's SDC within 0.01 ps. A port
+path is credited with the clock path that its register shares with the
+reference register, so another pick of that register moves the ports'
+slack: on the final layout of run 27 the project's flat timing, with
+another pick, read ``m_axis_tdata[424]`` 64.8 ps below the sign-off
+command's figure. The slow-corner file timed at the fast corner differs by up to about 2.7 ps at the engine's
 ports, so the file of the corner in use must be taken.
 
 11 Estimates

@@ -535,9 +535,11 @@ read the worst endpoints below their placement estimate in a trial build
 margin of 12 ps and 4 ps for the spread of the global-route estimate, so
 that the repair on routed wires finds few endpoints left, and every hold
 repair keeps 30 ps of setup slack. Long nets on late paths are routed on M4
-to M6 alone. The route-stage margin still misses on long nets through the
-macro channels, whose detailed routes jog round their neighbours (run 23).
-Estimated from the kit's extraction rules (section 8.2), the engine met
+to M6 alone. The route-stage margin still missed on long nets through the
+macro channels, whose detailed routes jog round their neighbours (run 23),
+until the engine's global-route estimates took its own shares of taken
+tracks by layer (section 8.2, run 27). Estimated from the kit's extraction
+rules (section 8.2), the engine met
 every stage margin, but its global-route estimate read the worst paths
 3.35% slow on the mean, against the bound of 3%, and the top built on it
 missed hold (run 24). With the spread of about 2 points that detailed
@@ -555,18 +557,48 @@ after the clock pin at the slow corner, behind chains of delay buffers that
 match the engines' inner clock, one chain for each branch. A port path
 shares little of the tree with its reference register, so the 5% derates,
 less the credit for the common part, take about 33 ps of it at the slow
-corner and about 20 ps at the fast corner. On the layout of run 25 the hold
-repair on the global routes put no delay cells on ``m_axis_tdata``, and
-those outputs landed 47 ps below their placement slack. On the top built on
-the engine of trial t5 (run 26), whose views' clock paths differ from run
-25's by up to 1.5 ps, the estimate read those outputs' hold at -2.5 ps, the
-repair put delay cells on 346 of them (243 in the final layout), and their
-setup at sign-off fell about 70 ps below the placement slack, so 232 of them
-missed. A top whose registers hang on a trunk of their own, delayed there to
-the engines' inner clock (the flow option ``block_trunks``, trial t8 of run
-26), did not help: the registers' own tree is about 460 ps deep, so a port
-path still shares little of it, and its outputs missed the margin after
-global routing instead (51.8%).
+corner and about 20 ps at the fast corner. On the layout of run 26 sign-off
+read ``m_axis_tdata`` 47 ps below its placement slack at the median, and
+the egress registers' clock lay 4 to 10 ps before the mean at the slow
+corner. On the top built on the engine of trial t5 (run 26), whose views'
+clock paths differ from run 25's by up to 1.5 ps, the hold repair on the
+global routes put delay cells on 346 of those outputs, and 232 of them
+missed the margin after placement. A top whose registers hang on a trunk
+of their own, delayed there to the engines' inner clock (the flow option
+``block_trunks``, trial t8 of run 26), did not help: the registers' own
+tree is about 460 ps deep, so a port path still shares little of it.
+
+Three top settings answer these causes (run 27). Before the tree, the
+egress outputs' setup budget holds 40 ps more, so that their placement
+estimate counts most of what the derates will take. Hold repair before
+detailed routing keeps 12 ps, the routed margin of 8 ps and 4 ps for the
+spread of the global-route estimate, and leaves 20 ps of setup slack, so
+that the repair on routed wires finds few endpoints left: with 5 ps it put
+in 177 delay cells after the last estimate in one trial, with 12 ps two or
+three.
+The scripted change on the routed database lengthens the egress ready paths
+to 8 ps of hold where their setup keeps 10 ps at the router, on the cells
+of each path and, where none is left, on cells that several of them share.
+The ready paths' window is narrow: each picosecond of hold costs 3.6 to
+4.3 ps of setup on most of their cells that were tried, and flat timing reads their hold 2.4 to
+2.8 ps worse than the top alone. With the same settings on the engine of
+run 26 the top missed hold on them by 1.7 ps (trial t14 of run 27).
+
+The port budgets count from the clock arrival at one reference register,
+the one nearest the mean, which each timing session picks afresh from its
+own arrivals. The timer credits a port path with the part of the tree that
+its register shares with that reference register, and that part differs
+from one pick to the next. On two trials of run 27 the global-route
+estimate picked a reference register whose clock path the egress
+registers share nearly to the leaves (a credit of 60 to 67 ps at the slow
+corner), and sign-off one whose path parts from theirs near the root
+(19 ps), so sign-off read the egress outputs 40 to 48 ps below their
+global-route slack and the margin after global routing missed. On the
+adopted layout both picks part near the root (19 and 20 ps). Two
+sessions on the same extraction can pick differently as well: on the
+final layout of run 27 the project's flat timing read ``m_axis_tdata[424]``
+at +0.0 ps and the sign-off command, with another reference register, at
++64.8 ps.
 
 7 Verification
 ==============
@@ -732,8 +764,11 @@ shares on its global routes alone (run 26), the engine kept its placement
 and tree, met every stage margin (99.4%, 98.1% and 98.5%) and read the
 worst paths +2.85% slow. The top built on that engine met setup and hold
 but missed its own stage margin after placement (73.6%) and its RC mean
-(+3.15%), for the reason given in section 6.6, so neither level uses its
-own shares.
+(+3.15%), for the reasons given in section 6.6. With the top settings of
+section 6.6 the top met both on that engine (run 27), and the engine's
+global-route estimates have used its shares since then. The top keeps the
+one share: with its own (trial t6 of run 26) it missed hold and its
+margins.
 
 A level can instead estimate its wires from the extraction rules themselves
 (the setting ``estimate_from_rules``): the kit's rules on the placement,

@@ -72,6 +72,13 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                    settings changed                            +55.0 ps            +9.9 ps                   shares, t8 top trunks
 26 engine clean run                c8361e3          routed, whole sign-off run +36.7 ps  0 ps      +9.0 ps  not read 0       90,926 cells, 52.92%
 26 top clean run                   c8361e3          ECO, whole sign-off run    +5.8 ps   0 ps      +5.6 ps  not read 0       63,386 cells, 2.081 m wire
+27 top mutant check again          c8361e3          mutant check alone         not run   not run   not run  not run  not run 23 of 30 caught, control 15
+                                                                                                                          of 20
+27 trials t10 to t20               77ae73b, with    routed, timing runs        +3.9 to   not run   -10.4 to not read not run top on the engines of run 26
+                                   settings changed                            +16.7 ps            +5.0 ps                   and t5, port budgets, hold
+                                                                                                                             margins, scripted change
+27 engine clean run                624c7c0          routed, whole sign-off run +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
+27 top clean run                   624c7c0          ECO, whole sign-off run    +8.1 ps   0 ps      +3.6 ps  not read 0       64,142 cells, 2.082 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -134,4 +141,7 @@ Run 25, Track Shares and Run     resolved SDC check, the worst-pair chunk, track
 Run 26, Shares and Trunks        the mutant check again, track shares on global routes alone
                                  (ce66acc), trials with them, the top on two clock trunks, the
                                  clean run of c8361e3
+Run 27, Port Budgets and Run     the mutant check again, the top's port paths and reference
+                                 register, trials t10 to t20, the engine's shares and three top
+                                 settings adopted (4be4598), the clean run of 624c7c0
 ================================ ==============================================================

@@ -12,8 +12,7 @@ SRAMs (128 macros in all).
 
 ![Cluster after routing](doc/images/cluster_small.png)
 
-*The cluster's final layout (clean run 26, commit c8361e3, whose layout equals runs 23 to 25,
-from run 23 of which the picture was drawn): eight engines (pink) in
+*The cluster's final layout (clean run 27, commit 624c7c0): eight engines (pink) in
 two mirrored rows, each with its 16 window SRAMs (blue) and its logic band facing the
 spine that holds the top logic; ingress on the west edge, egress on the east edge,
 AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Drawn by
@@ -21,59 +20,59 @@ AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Dra
 `doc/images/cluster_placed.png` and `doc/images/engine_placed.png`.*
 
 **The design is not signed off.** Both levels were rebuilt from one clean clone of
-commit c8361e3 by `make signoff SIGNOFF_OPTIONS=--record` in 2 hours 11 minutes (run 26 of the
-run log in `runs/`), with the same layouts (the same DEF files) and figures as runs 23 to 25
-(none of the recorded figures in `runs/signoff.csv` changed). The engine's whole run says SIGNOFF
-PASS: setup +36.7 ps, hold +9.0 ps, DRC and LVS clean, IR drop 0.26%. The top's whole
-run says SIGNOFF OPEN: 27 checks pass (setup +5.8 ps, hold +5.6 ps, DRC and LVS clean,
-IR drop 0.58%, the engine views and the level check included), and its all-modules
-mutant draw catches 23 of 30 against a bar of 26. The sign-off command does not try to
-prove survivors equivalent at this size. The project's own proofs (`make
-mutant-proofs`) show that three of the survivors change no output, which would make the
-draw 23 of 27 (85.2%, bar 85%). That row is open with a `tool:` reason, and the top's
-release run says SIGNOFF FAIL on it alone (run 25, on the same layout). Of the project's own targets one is
-missed: the engine's stage margin after global routing (88.3% against 95%; 99.7% and
-97.8% after placement and the tree). Each open item, with its cause, stands in
-`signoff/pending`, and the section on open items below lists them, with the top's
-narrow hold windows and the engine's long-net estimate as weaknesses.
+commit 624c7c0 by `make signoff SIGNOFF_OPTIONS=--record` in 2 hours 4 minutes (run 27 of the
+run log in `runs/`), and `make signoff` ended with status 0: every one of the project's
+own scripts passed. The engine's whole run says SIGNOFF PASS: setup +55.0 ps, hold
++9.9 ps, DRC and LVS clean, IR drop 0.26%. The top's whole run says SIGNOFF OPEN: 27
+checks pass (setup +8.1 ps, hold +3.6 ps, DRC and LVS clean, IR drop 0.59%, the engine
+views and the level check included), and its all-modules mutant draw catches 23 of 30
+against a bar of 26. The sign-off command does not try to prove survivors equivalent at
+this size. The project's own proofs (`make mutant-proofs`) show that three of the
+survivors change no output, which would make the draw 23 of 27 (85.2%, bar 85%). That
+row is open with a `tool:` reason, and the top's release run said SIGNOFF FAIL on it
+alone (run 25, on the layout before run 27). Run 27 changed the flow so that the engine's stage
+margin after global routing, the last of the project's own targets that missed, now
+passes (98.5%), and the top keeps its own. The open row, with its cause, stands in
+`signoff/pending`; the section on open items below lists it, and the weaknesses, first
+among them the top's port paths, which meet timing with little to spare.
 
 ## Targets and results
 
-Each figure names the commit and the run of the run log that made it. Run 26 is the
-clean run of commit c8361e3, and its measurements come from `make signoff` in the same
-clone. Runs 23, 24 and 25, of commits 5104692, 4034170 and cbd04f9, gave the same figures. Paths through the window SRAMs, and the SRAM power, rest on the typical-only
+Each figure names the commit and the run of the run log that made it. Run 27 is the
+clean run of commit 624c7c0, and its measurements come from `make signoff` in the same
+clone. Paths through the window SRAMs, and the SRAM power, rest on the typical-only
 SRAM view, so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | c8361e3, run 26 (`signoff run signoff/dcmp_engine.toml`) |
-| top sign-off | SIGNOFF PASS | open: SIGNOFF OPEN, 27 checks passed, the mutant draw open (`tool:` row); the release run says SIGNOFF FAIL on that row alone | c8361e3, run 26; release run: 4034170, run 25, same layout |
-| engine setup slack, SS, every mode | 0 ps | +36.7 ps | c8361e3, run 26 |
-| engine hold slack, SS, TT and FF | 0 ps | +9.0 ps (FF) | c8361e3, run 26 |
-| top setup slack, SS | 0 ps | +5.8 ps (`m_axis_tready` to the egress read pointer) | c8361e3, run 26 |
-| top hold slack, SS, TT and FF | 0 ps | +5.6 ps (FF, the same paths) | c8361e3, run 26 |
-| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +5.6 ps setup, +3.5 ps hold; engines +36.3 ps, +9.0 ps | c8361e3, run 26 (`make measure-flat`) |
-| copy latency | at most 13 cycles | 10 cycles, asserted exactly | c8361e3, run 26 (engine bench `test=copy_latency`) |
-| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | c8361e3, run 26 (cluster bench `test=workload`, goal of the top's run) |
-| engine utilization | 52% | 52.92% | c8361e3, run 26 |
-| outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | c8361e3, run 26 (goals) |
-| channels between engines | at most 12 um | 11.664 um | c8361e3, run 26 (`make route-cluster`) |
-| SLVT share | at most 32% | engine 20.71%, top 9.88% | c8361e3, run 26 (`make measure-vt`) |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.222% VDD, 0.257% VSS; top 0.581% VDD, 0.478% VSS (estimates) | c8361e3, run 26 |
-| power, TT, workload | reported | engine 112.0 mW, top 933.8 mW (estimates, typical-only SRAM power) | c8361e3, run 26 |
-| port-register skew | 5% of the period or 30 ps | engine 12.2 ps, top 9.7 ps (sign-off) | c8361e3, run 26 |
-| DRC and LVS | clean | clean at both levels (DRC on the sign-off command's sample: 146 of 729 engine windows, 1,524 of 7,616 top windows) | c8361e3, run 26 |
-| engine size (planned 28,000 instances) | corrected at first synthesis | 61,272 cells synthesized, 90,926 in the final layout, fill, decap and taps aside | c8361e3, run 26 |
-| top size (planned 16,000 instances) | corrected at first synthesis | 42,602 cells synthesized, 63,386 in the final layout | c8361e3, run 26 |
-| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | c8361e3, run 26 (`make scan-shift`) |
-| four-state reset checks | no unknown control output after reset | pass at both levels | c8361e3, run 26 (`make xcheck-engine xcheck-cluster`) |
-| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.6% and 99.1% | c8361e3, run 26 |
-| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | c8361e3, run 26 (`make mutant-proofs` in CI) |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 624c7c0, run 27 (`signoff run signoff/dcmp_engine.toml`) |
+| top sign-off | SIGNOFF PASS | open: SIGNOFF OPEN, 27 checks passed, the mutant draw open (`tool:` row); the release run said SIGNOFF FAIL on that row alone | 624c7c0, run 27; release run: 4034170, run 25, on the layout before run 27 |
+| engine setup slack, SS, every mode | 0 ps | +55.0 ps | 624c7c0, run 27 |
+| engine hold slack, SS, TT and FF | 0 ps | +9.9 ps (FF) | 624c7c0, run 27 |
+| top setup slack, SS | 0 ps | +8.1 ps (`m_axis_tready` to the egress read pointer) | 624c7c0, run 27 |
+| top hold slack, SS, TT and FF | 0 ps | +3.6 ps (FF, `m_axis_tready` to the egress queue's `has_space`) | 624c7c0, run 27 |
+| flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +0.0 ps setup (`m_axis_tdata[424]`, SS), +0.8 ps hold (FF); engines +55.0 ps, +9.9 ps | 624c7c0, run 27 (`make measure-flat`) |
+| copy latency | at most 13 cycles | 10 cycles, asserted exactly | 624c7c0, run 27 (engine bench `test=copy_latency`) |
+| sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 624c7c0, run 27 (cluster bench `test=workload`, goal of the top's run) |
+| engine utilization | 52% | 53.05% | 624c7c0, run 27 |
+| outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | 624c7c0, run 27 (goals) |
+| channels between engines | at most 12 um | 11.664 um | 624c7c0, run 27 (`make route-cluster`) |
+| SLVT share | at most 32% | engine 20.96%, top 8.71% | 624c7c0, run 27 (`make measure-vt`) |
+| static IR drop | 0.8% engine, 1.7% top | engine 0.221% VDD, 0.255% VSS; top 0.588% VDD, 0.480% VSS (estimates) | 624c7c0, run 27 |
+| power, TT, workload | reported | engine 112.1 mW, top 933.8 mW (estimates, typical-only SRAM power) | 624c7c0, run 27 |
+| port-register skew | 5% of the period or 30 ps | engine 12.8 ps, top 8.8 ps (sign-off) | 624c7c0, run 27 |
+| DRC and LVS | clean | clean at both levels (DRC on the sign-off command's sample: 146 of 729 engine windows, 1,524 of 7,616 top windows) | 624c7c0, run 27 |
+| engine size (planned 28,000 instances) | corrected at first synthesis | 61,272 cells synthesized, 92,107 in the final layout, fill, decap and taps aside | 624c7c0, run 27 |
+| top size (planned 16,000 instances) | corrected at first synthesis | 43,174 cells synthesized, 64,142 in the final layout | 624c7c0, run 27 |
+| scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | 624c7c0, run 27 (`make scan-shift`) |
+| four-state reset checks | no unknown control output after reset | pass at both levels | 624c7c0, run 27 (`make xcheck-engine xcheck-cluster`) |
+| RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.6% and 99.1% | 624c7c0, run 27 |
+| mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | 624c7c0, run 27 (`make mutant-proofs` in CI) |
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
-| layer RC correlation | mean within 3%, 95% within 8% | engine -0.47%, 99.6%; top +2.09%, 97.5% | c8361e3, run 26 (`make measure-rc`) |
-| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.7%, 97.8% and 88.3% after placement, tree and global route (missed after global route); top 97.6%, 99.9% and 98.6% | c8361e3, run 26 (`make measure-margins`) |
-| resolved hand-off SDC | the repository's SDC, readable alone | every port's setup and hold slack within 0.01 ps of the repository's SDC, both levels, both modes, SS and FF | c8361e3, run 26 (`make measure-handoff-sdc`) |
-| CI wall time | about 20 minutes | 14.6 minutes at c8361e3, beside the clean run 26 (11.3 minutes alone at 85dd82c) | c8361e3 (`.ci/run`) |
+| layer RC correlation | mean within 3%, 95% within 8% | engine +2.85%, 98.9%; top +2.18%, 96.9% | 624c7c0, run 27 (`make measure-rc`) |
+| stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.4%, 98.1% and 98.5% after placement, tree and global route; top 98.8%, 99.8% and 99.5% | 624c7c0, run 27 (`make measure-margins`) |
+| resolved hand-off SDC | the repository's SDC, readable alone | every port's setup and hold slack within 0.01 ps of the repository's SDC, both levels, both modes, SS and FF | 624c7c0, run 27 (`make measure-handoff-sdc`) |
+| CI wall time | about 20 minutes | 15.7 minutes at 624c7c0, beside the clean run 27 (11.3 minutes alone at 85dd82c) | 624c7c0 (`.ci/run`) |
 
 Run records and the table of runs are in `runs/`. The per-layer RC table and its
 derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
@@ -82,66 +81,62 @@ Integration Notes. Both are in `doc/`.
 
 ## Open items
 
-The layouts and figures above come from the clean run 26 at commit c8361e3, whose
-layouts equal run 25's; the flow options that commit ce66acc adds are off at both
-levels. The commits after c8361e3 change documents only. Release 1.0 (tag `v1.0`, commit
-a149c43, run 21) is the earlier release. On the layouts of runs 24 and 25, which are the
-same as run 26's, the engine's release run (`signoff run signoff/dcmp_engine.toml --release`) says
-SIGNOFF PASS with 28 checks (run 24), and the top's says SIGNOFF FAIL with 28 checks
-passed and the mutant draw failed, as the open `tool:` row must under the release bars
-(run 25).
+The layouts and figures above come from the clean run 27 at commit 624c7c0. Commit
+4be4598 brought the flow settings of run 27 and 624c7c0 corrected two of their
+comments. Commit a48d4c4 restructures the code of the top's scripted change; run
+again on the routed database of run 27, it wrote the same DEF, netlist and log. The
+other commits after 624c7c0 change documents only. Release 1.0 (tag `v1.0`,
+commit a149c43, run 21) is the earlier release. On the layouts before run 27 (runs 24
+and 25), the engine's release run (`signoff run signoff/dcmp_engine.toml --release`)
+said SIGNOFF PASS with 28 checks, and the top's said SIGNOFF FAIL with 28 checks
+passed and the mutant draw failed, as the open `tool:` row must under the release bars.
+Neither release run was repeated on the layouts of run 27.
 
 Open:
 
 - the top's all-modules mutant draw, 23 of 30 against 26. Survivors 0, 3 and 15 are
   proved equivalent by `make mutant-proofs`, which the sign-off command cannot do at
-  this size (a `tool:` row, tried again with the command's version 1.6d in runs 24
-  and 26).
+  this size (a `tool:` row, tried again with the command's version 1.6d in runs 24,
+  26 and 27).
   Survivor 10 was proved only under an input rule. Survivor 25 changes a byte past the
   payload end, which 13,164 probe packets never showed at the ports (run 23). Two
   survivors (4 and 13) left every output and cycle count unchanged in three probe sets
   each. In the whole run of run 24 the check did not run at all, because the command's
-  RTL reader stopped with a heap error; in runs 25 and 26 and the release run it ran
+  RTL reader stopped with a heap error; in runs 25 to 27 and the release run it ran
   and gave 23 of 30 again.
-- the engine's stage margin after global routing, 88.3% against 95%. The misses lie
-  on long nets through the macro channels, whose detailed routes jog round their
-  neighbours and read up to 27% more capacitance than the global routes. Eight trial
-  builds (run 23) did not lower it without a loss of setup slack. Estimated from the
-  kit's extraction rules (run 24), the engine met every stage margin, but its
-  global-route estimate read the worst paths 3.35% slow against the bound of 3%, its
-  hold fell from 9.0 to 4.5 ps, and the top built on it missed hold. A scaled copy of
-  the rules met the bound on the mean and missed the margins at every stage. With
-  shares of taken tracks fitted on the engine for each layer (run 25), the margin after
-  global routing passed (95.2%) and the one after the tree missed (94.6%), on the
-  output register, whose read data runs about 220 um down and up a macro channel; the
-  top built on that engine missed hold by 1.3 ps. With the shares on the global-route
-  estimates alone (run 26), the engine kept its placement and tree and met every stage
-  margin (99.4%, 98.1%, 98.5%), with an RC mean of +2.85% and setup and hold of +55.0
-  and +9.9 ps, but the top built on it missed its own stage margin after placement
-  (73.6%) and its RC mean (+3.15%), so the engine keeps the one share.
+
+Closed in run 27: the engine's stage margin after global routing (88.3% in runs 23 to
+26, 98.5% now). The engine's global-route estimates take its own shares of taken
+tracks by layer, and three top settings keep the top's targets on that engine: a
+40 ps larger egress budget before the tree, hold repair before detailed routing at
+12 ps with 20 ps of setup kept, and a scripted change that also slows cells shared by
+several egress ready paths.
 
 Weaknesses:
 
-- the top's hold closes in narrow windows that move with each engine build. Built on
-  two trial engines of run 24, with its own RTL, constraints and settings unchanged,
-  the top missed hold by 11.9 ps on the egress ready paths and by 2.0 ps on 31
-  ingress paths. On the ready paths the 5% derates take about 111 ps of the window,
-  since the port budgets count from the mean register arrival with no common clock
-  path credited. A register behind `m_axis_tready`, with a third entry in the egress
-  queue, or a shorter tree at the top would widen it (run 23). On the trial engine of
-  run 25 the top missed hold there by 1.3 ps with 16.1 ps of setup, because the
-  scripted change's setup floor rests on a router-to-sign-off difference measured on
-  one layout.
-- the engine's global-route estimate reads nets longer than 50 um about 7% below
-  their extraction, and nets of 5 to 20 um about 1% above (run 25).
-- the top's stage margins and flat hold depend on the engine build as well: on the
-  trial engine of run 25 they fell to 77.3%, 89.1% and 94.6%, and -5.1 ps. On the trial
-  engine of run 26 the margin after placement fell to 73.6%: the hold of the egress data
-  outputs lies within a few picoseconds of 0 ps before routing, and that build's hold
-  repair on the global routes put delay cells on 346 of the 512, which cost them 18 ps of
-  setup at sign-off on the median. A top whose registers hang on a clock trunk of their own
-  (run 26) did not widen these windows, since the registers' own tree is about 460 ps
-  deep.
+- the top's port paths meet timing with little to spare, and their figures hold for
+  this build. The port budgets count from one reference register near the mean clock
+  arrival, which each timing session picks from its own arrivals, and the timer
+  credits a port path with the clock path that its register shares with that register
+  (19 to 67 ps at the slow corner in the trials of run 27). On the final layout the
+  sign-off command read `m_axis_tdata[424]` at +64.8 ps, and the project's flat timing,
+  which picked another register, at +0.0 ps. On two trials the egress outputs read 40 to
+  48 ps worse at sign-off than on their global routes for that reason alone.
+- the egress ready paths meet setup and hold in a window of 12 to 35 ps for each
+  endpoint. A picosecond of hold cost 3.6 to 4.3 ps of setup on most of their cells
+  that were tried. The 5% derates on the port paths' unshared clock latency take about
+  111 ps that the window would otherwise have. Flat timing reads their hold at +0.8 ps.
+  With the settings of run 27 the top built on the engine of run 26 missed hold there
+  by 1.7 ps (trial t14). A register
+  behind `m_axis_tready`, with a third entry in the egress queue, or a shorter tree at
+  the top would widen the window (run 23). A top on a clock trunk of its own (run 26)
+  did not.
+- the scripted change's setup floor of 10 ps rests on the router's reading of the
+  ready paths, which was 11.3 ps better than sign-off on the layout of run 23 and
+  within 2 ps of it on a trial of run 27; at the difference of run 23 it could leave a ready path
+  about 1 ps short of setup at sign-off.
+- the engine's global-route estimate with its own shares reads nets of 5 to 20 um
+  about 8% high (run 25), and its RC mean is +2.85% against the bound of 3%.
 
 ## Layout of the repository
 
@@ -171,8 +166,8 @@ the four-state checks and the proofs of the equivalent top mutants.
 `.ci/run` installs what it needs and calls it. `make signoff` rebuilds both levels to
 GDS, the top's scripted change included, runs the sign-off command on both levels and
 then the project's own scripts (scan shift, four-state checks, Vt mix, port skew,
-stage margins, RC correlation, flat timing and the resolved SDC comparison). In run 26 the layouts and both whole
-runs took 2 hours 11 minutes (2 hours 15 minutes in run 25, 2 hours 33 minutes in run 24). `make views` writes the hand-off views into `build/handoff/`, with an SDC for each mode
+stage margins, RC correlation, flat timing and the resolved SDC comparison). In run 27 the layouts and both whole
+runs took 2 hours 4 minutes (2 hours 11 minutes in run 26, 2 hours 15 minutes in run 25). `make views` writes the hand-off views into `build/handoff/`, with an SDC for each mode
 and sign-off corner whose port delays are resolved, `make
 route-pictures` draws the pictures, and `make help` lists the other targets.
 
