@@ -263,6 +263,14 @@ steps of the scripted change use, into one procedure. Run on a copy of
 the clean run's clone (``make eco-cluster``), the change wrote the same
 DEF, netlist and log of its steps as in the clean run.
 
+The engine's release run (``signoff run signoff/dcmp_engine.toml
+--release -j 8`` with its own output folder) on the clean run's layout
+took 22 minutes and said::
+
+    SIGNOFF PASS dcmp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+CI on a clean clone of 7917323, beside it, passed in 16.9 minutes.
+
 6 Weaknesses and what was not checked
 =====================================
 
@@ -278,8 +286,8 @@ DEF, netlist and log of its steps as in the clean run.
 * Flat timing reads the top's hold at +0.8 ps at the fast corner, on
   ``u_egress_stage.has_space``, and its setup at +0.0 ps at the slow
   corner, on ``m_axis_tdata[424]``.
-* Neither level's release run (``--release``) was repeated on the layouts
-  of run 27.
+* The top's release run (``--release``) was not repeated on the layouts
+  of run 27; under the release bars its open ``tool:`` row fails it.
 * The trials were judged by the parasitics and slack checks and the
   project's measurements; their DRC, LVS, power and IR drop were not run
   (the clean run ran them on t20's settings).

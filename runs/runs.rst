@@ -79,6 +79,7 @@ engine mutants                     not recorded     mutants, control draw 12   n
                                                                                                                              margins, scripted change
 27 engine clean run                624c7c0          routed, whole sign-off run +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
 27 top clean run                   624c7c0          ECO, whole sign-off run    +8.1 ps   0 ps      +3.6 ps  not read 0       64,142 cells, 2.082 m wire
+27 engine release run              624c7c0          routed, release run        +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -143,5 +144,6 @@ Run 26, Shares and Trunks        the mutant check again, track shares on global 
                                  clean run of c8361e3
 Run 27, Port Budgets and Run     the mutant check again, the top's port paths and reference
                                  register, trials t10 to t20, the engine's shares and three top
-                                 settings adopted (4be4598), the clean run of 624c7c0
+                                 settings adopted (4be4598), the clean run of 624c7c0, the
+                                 engine's release verdict on it
 ================================ ==============================================================

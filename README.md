@@ -45,7 +45,7 @@ SRAM view, so those figures are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 624c7c0, run 27 (`signoff run signoff/dcmp_engine.toml`) |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; the release run also SIGNOFF PASS, 28 checks | 624c7c0, run 27 (`signoff run signoff/dcmp_engine.toml`, and with `--release`) |
 | top sign-off | SIGNOFF PASS | open: SIGNOFF OPEN, 27 checks passed, the mutant draw open (`tool:` row); the release run said SIGNOFF FAIL on that row alone | 624c7c0, run 27; release run: 4034170, run 25, on the layout before run 27 |
 | engine setup slack, SS, every mode | 0 ps | +55.0 ps | 624c7c0, run 27 |
 | engine hold slack, SS, TT and FF | 0 ps | +9.9 ps (FF) | 624c7c0, run 27 |
@@ -72,7 +72,7 @@ SRAM view, so those figures are estimates.
 | layer RC correlation | mean within 3%, 95% within 8% | engine +2.85%, 98.9%; top +2.18%, 96.9% | 624c7c0, run 27 (`make measure-rc`) |
 | stage margins 70 / 45 / 20 / 0 ps | 95% of 1,000 worst endpoints | engine 99.4%, 98.1% and 98.5% after placement, tree and global route; top 98.8%, 99.8% and 99.5% | 624c7c0, run 27 (`make measure-margins`) |
 | resolved hand-off SDC | the repository's SDC, readable alone | every port's setup and hold slack within 0.01 ps of the repository's SDC, both levels, both modes, SS and FF | 624c7c0, run 27 (`make measure-handoff-sdc`) |
-| CI wall time | about 20 minutes | 15.7 minutes at 624c7c0, beside the clean run 27 (11.3 minutes alone at 85dd82c) | 624c7c0 (`.ci/run`) |
+| CI wall time | about 20 minutes | 15.7 minutes at 624c7c0, beside the clean run 27; 16.9 minutes at 7917323, beside the engine's release run (11.3 minutes alone at 85dd82c) | 624c7c0, 7917323 (`.ci/run`) |
 
 Run records and the table of runs are in `runs/`. The per-layer RC table and its
 derivation are in the Rhinoceros-DCMP Cluster Specification, section 8, and what
@@ -90,7 +90,8 @@ commit a149c43, run 21) is the earlier release. On the layouts before run 27 (ru
 and 25), the engine's release run (`signoff run signoff/dcmp_engine.toml --release`)
 said SIGNOFF PASS with 28 checks, and the top's said SIGNOFF FAIL with 28 checks
 passed and the mutant draw failed, as the open `tool:` row must under the release bars.
-Neither release run was repeated on the layouts of run 27.
+On the layouts of run 27 the engine's release run says SIGNOFF PASS with 28 checks
+again (run 27, 22 minutes); the top's was not repeated.
 
 Open:
 
