@@ -10,7 +10,7 @@ SIM_KIT      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 SIM_MACROS   := --macro-model tb/models/fakeram_256x128.sv
 SIM_COMMON   := --threads $(SIM_THREADS) --seed $(SIM_SEED) --kit-cells $(SIM_KIT) $(SIM_MACROS)
 
-.PHONY: sim-engine sim-cluster sim-engine-poppy sim-cluster-poppy xcheck-engine xcheck-cluster sim-all
+.PHONY: sim-engine sim-cluster sim-engine-poppy sim-cluster-poppy xcheck-engine xcheck-cluster sim-all sim-seeds
 
 # ===========================================================================
 # Every run of each level's testbench, two-state
@@ -21,6 +21,23 @@ sim-engine:
 
 sim-cluster:
 	$(SIM_RUNNER) designs/dcmp_cluster.json --simulator verilator --build $(SIM_BUILD)/cluster $(SIM_COMMON)
+
+# ===========================================================================
+# Every run of both testbenches at other seeds
+# ===========================================================================
+
+# Each seed draws the benches' random stimulus afresh and gives the
+# registers' unknown start values another random draw.
+SIM_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
+
+sim-seeds:
+	@for seed in $(SIM_SEEDS); do \
+	  for level in engine cluster; do \
+	    echo "$$level, seed $$seed"; \
+	    $(SIM_RUNNER) designs/dcmp_$$level.json --simulator verilator --build $(SIM_BUILD)/seeds_$$level $(SIM_COMMON) \
+	      --extra-plusargs "+seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2" || exit 1; \
+	  done; \
+	done
 
 # ===========================================================================
 # The same testbenches in four states

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--bench-top")
     parser.add_argument("--bench-file", action="append", default=[])
     parser.add_argument("--plusargs", action="append", default=[])
+    parser.add_argument("--extra-plusargs", default="", help="added to every run, such as another seed")
     parser.add_argument("--run", action="append", default=[], help="index of a design run, from 0")
     args = parser.parse_args()
 
@@ -67,6 +68,8 @@ def main():
     runs = args.plusargs or bench["plusargs"]
     if args.run:
         runs = [runs[int(index)] for index in args.run]
+    if args.extra_plusargs:
+        runs = [f"{plusargs} {args.extra_plusargs}".strip() for plusargs in runs]
     period = design["clocks"][0]["period_ns"]
     os.makedirs(args.build, exist_ok=True)
     files = list(design["files"]) + args.macro_model + list(bench_files)
