@@ -292,6 +292,198 @@ foreach hold_path $hold_paths {
   }
 }
 puts "eco: $lengthened cells take a longer delay or a slower flavour"
+
+# ----------------------------------------------------------------------
+# Egress outputs against each corner's own reference register
+# ----------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock
+# arrival. This session chose it before the parasitics were read, with
+# both corners loaded, and on the layout of run 27 the egress registers
+# shared its clock path so far down that m_axis_tdata[424] was credited
+# with 68 ps of common path at the slow corner and read +43.9 ps. The
+# flat timing and each corner's hand-off SDC, with one corner loaded,
+# take another register, credit 20 ps and read +0.1 ps (run 28). So the
+# egress outputs are read here against each corner's own register, and
+# the cells that drive one output alone take a faster flavour until its
+# setup keeps eco_output_margin at the slow corner, where its hold at the
+# fast corner keeps eco_output_hold_floor.
+set eco_output_margin     15.0
+set eco_output_hold_floor 5.0
+
+# The register nearest a clock's mean arrival at one corner, among the
+# rising-edge registers that are no macro or clock gate; ties go to the
+# first name.
+proc corner_reference {clock scene} {
+  set name [get_name [get_clocks $clock]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] ||
+        [llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set head "($name ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend arrivals [list [get_full_name $pin] $pin [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "corner_reference: $clock reaches no register at the $scene corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 2 }]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 2 [lsort -index 0 [lmap entry $arrivals {
+    lreplace $entry 2 2 [expr {abs([lindex $entry 2] - $mean)}]
+  }]]]
+  puts "eco: $clock at the $scene corner counts from [lindex $ranked 0 0]"
+  return [lindex $ranked 0 1]
+}
+
+proc corner_budget {clock} {
+  list -clock $clock -reference_pin [dict get $::eco_references $clock]
+}
+
+# The constraints with the port budgets counted from the given registers.
+# They set the port loads, which the timer counts only once the
+# parasitics are read again.
+proc read_constraints_from {references} {
+  set ::eco_references $references
+  set channel [open $::sdc_file]
+  set text [read $channel]
+  close $channel
+  if {![regsub -all {\mat_mean_arrival\M} $text corner_budget text]} {
+    error "$::sdc_file sets no port budget from the mean clock arrival"
+  }
+  set path $::stage_dir/eco_reference.sdc
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  read_sdc $path
+  set_propagated_clock [all_clocks]
+  read_spef $::source_dir/final.spef
+}
+
+proc port_slacks {ports delay scene} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -to $ports -path_delay $delay -scene $scene -group_path_count [llength $ports] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Cells on a path from its end back that drive nothing else; ports are
+# left out.
+proc output_cells {path} {
+  set cells {}
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 2}]} {$index >= 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                     [llength [get_ports -quiet -of_objects $net]]}]
+    if {$loads != 1} break
+    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  return $cells
+}
+
+# The registers that the session counts from, taken back afterwards. The
+# session chose them before the parasitics were read.
+set session_references [dict create]
+foreach clock {core_clk csr_clk} budget [list $core $csr] {
+  set at [lsearch -exact $budget -reference_pin]
+  if {$at < 0} {
+    error "eco: the port budgets of $clock name no reference register"
+  }
+  dict set session_references $clock [lindex $budget [expr {$at + 1}]]
+}
+
+set references [dict create]
+foreach scene {slow fast} {
+  foreach clock {core_clk csr_clk} {
+    dict set references $scene $clock [corner_reference $clock $scene]
+  }
+}
+set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid m_axis_tid[*] m_axis_tuser[*]}]
+
+# Hold at the fast corner with its own register, and the shift from that
+# reading to the one with the slow corner's register, which is in force
+# while the cells change
+read_constraints_from [dict get $references fast]
+set own_hold [port_slacks $egress_outputs min fast]
+read_constraints_from [dict get $references slow]
+set hold_shift [dict create]
+dict for {port slack} [port_slacks $egress_outputs min fast] {
+  if {![dict exists $own_hold $port]} {
+    error "eco: no hold path to $port with the fast corner's own register"
+  }
+  dict set hold_shift $port [expr {[dict get $own_hold $port] - $slack}]
+}
+
+proc output_hold_ps {port} {
+  set path [lindex [find_timing_paths -to $port -path_delay min -scene fast] 0]
+  expr {[get_property $path slack] + [dict get $::hold_shift [get_full_name $port]]}
+}
+
+proc output_setup_ps {port} {
+  get_property [lindex [find_timing_paths -to $port -path_delay max -scene slow] 0] slack
+}
+
+set quickened 0
+set output_paths [find_timing_paths -to $egress_outputs -path_delay max -scene slow \
+  -group_path_count [llength $egress_outputs] -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -slack_max $eco_output_margin]
+puts "eco: [llength $output_paths] egress outputs under $eco_output_margin ps at the slow corner\
+  with its own reference register"
+foreach output_path $output_paths {
+  set port [get_property $output_path endpoint]
+  foreach cell [output_cells $output_path] {
+    if {[output_setup_ps $port] >= $eco_output_margin} break
+    set old_master [$cell getMaster]
+    set step [faster_master [$old_master getName]]
+    if {$step eq ""} continue
+    set setup_before [output_setup_ps $port]
+    set hold_before [output_hold_ps $port]
+    set worst_before [worst_hold_ps]
+
+    # A register's own input keeps its setup and hold
+    set inputs {}
+    if {[$old_master isSequential]} {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} [$cell getName]/[[$iterm getMTerm] getName]]]
+        if {[get_property $pin slack_max] ne "" && [get_property $pin slack_min] ne ""} {
+          lappend inputs $pin
+        }
+      }
+    }
+    set inputs_before [lmap pin $inputs { list [get_property $pin slack_max] [get_property $pin slack_min] }]
+    $cell swapMaster $step
+    set kept [expr {[output_setup_ps $port] > $setup_before &&
+                    [output_hold_ps $port] >= min($hold_before, $eco_output_hold_floor) &&
+                    [worst_hold_ps] >= $worst_before}]
+    foreach pin $inputs slacks $inputs_before {
+      lassign $slacks setup hold
+      if {[get_property $pin slack_max] < min($setup, $eco_output_margin) ||
+          [get_property $pin slack_min] < min($hold, $eco_output_hold_floor)} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      $cell swapMaster $old_master
+      continue
+    }
+    incr quickened
+    puts "eco: [$cell getName] [$old_master getName] -> [$step getName], [get_full_name $port]\
+      setup [format %.2f $setup_before] -> [format %.2f [output_setup_ps $port]] ps"
+  }
+}
+puts "eco: $quickened cells on egress outputs take a faster flavour"
+set least [lindex [find_timing_paths -to $egress_outputs -path_delay max -scene slow] 0]
+puts "eco: egress outputs at the slow corner with its own register: worst setup\
+  [format %.2f [get_property $least slack]] ps at [get_full_name [get_property $least endpoint]]"
+read_constraints_from $session_references
 puts "eco: worst setup [format %.2f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
   worst hold [format %.2f [worst_hold_ps]] ps"
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_ends.rpt
