@@ -166,8 +166,10 @@ The following findings are not yet fully covered.
   unknown after reset until the first beat, which AXI4-Stream allows while
   ``m_axis_tvalid`` is low.
 * The cluster bench's guard checks were each seen to fail in a scratch copy
-  of the bench (run 22), but only at one simulator seed, since the bench
-  runner passes no seed to Verilator. The merge guard sees two last beats
+  of the bench (run 22), but only at one seed. ``make sim-seeds`` passes
+  every run of both benches at ten further seeds with random start values
+  (run 28), so the guarded cases are reached there, but no guard was made
+  to fail at those seeds. The merge guard sees two last beats
   leave one after the other, which shows a meeting at the merge node but
   does not prove it. No bench case shows that engine c goes first at its
   merge node after reset, nor a parse error and an error last beat recorded
@@ -192,12 +194,17 @@ The following findings are not yet fully covered.
   clock arrival, which each timing session picks from its own arrivals,
   and a port path is credited with the clock path that its register
   shares with that register: 19 to 67 ps at the slow corner, depending on
-  the pick (run 27). On two trials of run 27 the egress outputs read 40 to
-  48 ps worse at sign-off than on the global routes for that reason alone,
-  and on the final layout of run 27 the project's flat timing and the
-  sign-off command picked different registers and read
-  ``m_axis_tdata[424]`` at +0.0 and +64.8 ps. The top's port figures are
-  therefore those of one build and one pick.
+  the pick (runs 27 and 28). Near the mean of one corner the pick moved the
+  port slacks of run 27's final layout by 0.3 ps at most, but the
+  scripted change, with both corners loaded, picked a register that
+  credited the egress outputs 48 ps more. It now reads them against each
+  corner's own register (run 28).
+* The sign-off command's timer reads an output delay's reference clock
+  path late and credits no common path, and so read ``m_axis_tdata[424]``
+  64.8 ps better than the flow's timer with the same register on the
+  layout of run 27. The top's egress output figures at sign-off are
+  therefore not those that an integrator's usual reading gives. Flat
+  timing gives the usual reading.
 * The egress ready paths meet setup and hold in a window of 12 to 35 ps
   for each endpoint, in which each picosecond of hold costs 3.6 to 4.3 ps
   of setup on most of their cells that were tried (run 27). With the settings of run 27 the top built on

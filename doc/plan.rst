@@ -587,18 +587,28 @@ run 26 the top missed hold on them by 1.7 ps (trial t14 of run 27).
 The port budgets count from the clock arrival at one reference register,
 the one nearest the mean, which each timing session picks afresh from its
 own arrivals. The timer credits a port path with the part of the tree that
-its register shares with that reference register, and that part differs
+its register shares with that reference register, and that part can differ
 from one pick to the next. On two trials of run 27 the global-route
 estimate picked a reference register whose clock path the egress
 registers share nearly to the leaves (a credit of 60 to 67 ps at the slow
-corner), and sign-off one whose path parts from theirs near the root
-(19 ps), so sign-off read the egress outputs 40 to 48 ps below their
-global-route slack and the margin after global routing missed. On the
-adopted layout both picks part near the root (19 and 20 ps). Two
-sessions on the same extraction can pick differently as well: on the
-final layout of run 27 the project's flat timing read ``m_axis_tdata[424]``
-at +0.0 ps and the sign-off command, with another reference register, at
-+64.8 ps.
+corner), and the session on the sign-off extraction one whose path parts
+from theirs near the root (19 ps), so the egress outputs read 40 to 48 ps
+below their global-route slack and the margin after global routing
+missed. The scripted change loads both corners and reads the constraints
+before the parasitics, and on the layout of run 27 its register earned the
+egress outputs 68 ps of credit, against 20 ps with the register of a
+one-corner session (run 28). The change therefore reads the egress outputs
+against each corner's own register, and gives the cells that drive one
+output alone a faster flavour until each keeps 15 ps of setup at the slow
+corner.
+
+The sign-off command's timer is of another release than the flow's. At an
+output delay it takes the reference register's clock path late and credits
+no common path, where the flow's timer takes it early and credits the
+common part, as is usual under on-chip variation. With the same reference
+register it read ``m_axis_tdata[424]`` on the layout of run 27 at +64.85 ps
+and the flow's timer at +0.09 ps (run 28). The project's flat timing and
+the resolved hand-off SDC files read the egress outputs the usual way.
 
 7 Verification
 ==============

@@ -27,15 +27,15 @@ build  change from E1                                    margins 70 / 45 /   set
 run 21 (release layout)                                  58.7 / 85.6 / 88.6% +22.4, +7.3  -0.12%, 99.7%
 B3     (run 22)                                          93.2 / 98.2 / 91.1% +44.7, +5.7  +0.74%, 98.2%
 E1     none                                              99.7 / 97.8 / 88.3% +36.7, +9.0  -0.47%, 99.6%
-E2     routability-driven global placement              the same layout as E1
-E3     placement density 0.50 (0.42)                     not signed off: router setup +3.8 ps (+10.7 ps)
+E2     routability-driven global placement               --                  --           the same layout as E1
+E3     placement density 0.50 (0.42)                     --                  --           not signed off: router setup +3.8 ps (+10.7 ps)
 E4     global routes leave 20% of M2 to M6 to detailed   98.0 / 91.9 / 89.3% +20.7, +9.9
        routing
 E5     the same with 35%                                 97.4 / 95.4 / 91.6% +24.0, +9.7
-E6     the router's wide-net option in setup repair on   the same layout as E1
+E6     the router's wide-net option in setup repair on   --                  --           the same layout as E1
        global routes
-E7     late long nets routed at twice the spacing        not signed off: router setup -104.7 ps
-E8     late long nets at twice the width and spacing     not signed off: router setup -42.5 ps
+E7     late long nets routed at twice the spacing        --                  --           not signed off: router setup -104.7 ps
+E8     late long nets at twice the width and spacing     --                  --           not signed off: router setup -42.5 ps
 ====== ================================================= =================== ============ ==============
 
 E2 changed nothing, because the placer already spreads cells by its
@@ -67,7 +67,7 @@ build  change                                            RC mean, 8%   setup, ho
 ====== ================================================= ============= ============ ====================
 run 21 (release layout)                                  +3.26%, 87.5% +4.8, +4.2   +3.8 ps
 T1     every input port's buffer kept in hold repair     +2.09%, 97.5% +5.8, +1.8   -0.8 ps
-T2     only the ingress ports' buffers kept              the same timing as T1
+T2     only the ingress ports' buffers kept              --            --           the same timing as T1
 T3     T2, and the scripted change lengthens the delay   not measured  -2.4, +5.6   not measured
        cells on the ready paths with 10 ps of setup kept
        at the router

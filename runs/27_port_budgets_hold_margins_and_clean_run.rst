@@ -197,7 +197,10 @@ extraction can pick differently too: the project's measurement on t20
 took ``g_column[3].u_distribution_column.east_data[104]`` and read
 ``m_axis_tdata[424]`` at +0.01 ps, while the sign-off command took
 ``g_column[2].u_distribution_column.east_data[87]`` and read no path under
-+8.1 ps.
++8.1 ps. Run 28 timed the final layout with that register in the flow's
+timer as well, which read ``m_axis_tdata[424]`` at +0.09 ps, so that
+difference lies in the two timers rather than in the choice of register
+(run 28, section 4.3).
 
 4 Adopted settings (4be4598)
 ============================

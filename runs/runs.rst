@@ -146,4 +146,8 @@ Run 27, Port Budgets and Run     the mutant check again, the top's port paths an
                                  register, trials t10 to t20, the engine's shares and three top
                                  settings adopted (4be4598), the clean run of 624c7c0, the
                                  engine's release verdict on it
+Run 28, Timers and Egress        the mutant check again, the top's release verdict on run 27's
+                                 layout, the port paths in three kinds of session and two
+                                 timers, the egress output step of the scripted change
+                                 (16d54fa), bench seeds (27114a2), the clean run of 16d54fa
 ================================ ==============================================================

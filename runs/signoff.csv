@@ -7,7 +7,7 @@ dcmp_cluster,excepted_endpoints,0
 dcmp_cluster,exceptions,2
 dcmp_cluster,hold_slack_ns,0.003554
 dcmp_cluster,period_ns,0.9375
-dcmp_cluster,power_mw,933.824
+dcmp_cluster,power_mw,933.825
 dcmp_cluster,setup_slack_ns,0.008096
 dcmp_cluster,synth_cells,43174
 dcmp_cluster,timed_endpoints,58890
