@@ -111,17 +111,33 @@ module csr_slave (
   // Transaction sequence, one at a time, write first
   // ---------------------------------------------------------------------------
 
-  // A copy of the port reset, registered here, closes every ready and
-  // response from the edge after the reset is sampled until the pipelined
-  // reset holds the slave. The port itself reaches this flop only.
+  // The pin closes every ready and drops a pending response at the edge
+  // that first samples it low, so that no response reaches a master that
+  // the same reset has cleared. A registered copy keeps the port closed for
+  // one more edge, until the pipelined reset holds the slave.
   logic port_open;
 
   always_ff @(posedge clk) begin
     port_open <= port_rst_n;
   end
 
+  // Handshakes. A ready that meets no valid takes nothing: only a master
+  // in reset drops its valids early.
+  logic write_taken;
+  logic read_taken;
+
+  assign write_taken = (state == STATE_WRITE) && s_axil_awvalid && s_axil_wvalid;
+  assign read_taken  = (state == STATE_READ) && s_axil_arvalid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state          <= STATE_IDLE;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_rvalid  <= 1'b0;
+    end else if (!port_rst_n) begin
       state          <= STATE_IDLE;
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
@@ -141,29 +157,25 @@ module csr_slave (
           end
         end
         STATE_WRITE: begin
-          state          <= STATE_WRITE_RESPONSE;
+          state          <= write_taken ? STATE_WRITE_RESPONSE : STATE_IDLE;
           s_axil_awready <= 1'b0;
           s_axil_wready  <= 1'b0;
-          s_axil_bvalid  <= port_open;
+          s_axil_bvalid  <= write_taken;
         end
         STATE_WRITE_RESPONSE: begin
-          if (s_axil_bready && s_axil_bvalid) begin
+          if (s_axil_bready) begin
             state         <= STATE_IDLE;
-            s_axil_bvalid <= 1'b0;
-          end else if (!port_open) begin
             s_axil_bvalid <= 1'b0;
           end
         end
         STATE_READ: begin
-          state          <= STATE_READ_DATA;
+          state          <= read_taken ? STATE_READ_DATA : STATE_IDLE;
           s_axil_arready <= 1'b0;
-          s_axil_rvalid  <= port_open;
+          s_axil_rvalid  <= read_taken;
         end
         STATE_READ_DATA: begin
-          if (s_axil_rready && s_axil_rvalid) begin
+          if (s_axil_rready) begin
             state         <= STATE_IDLE;
-            s_axil_rvalid <= 1'b0;
-          end else if (!port_open) begin
             s_axil_rvalid <= 1'b0;
           end
         end
@@ -181,10 +193,10 @@ module csr_slave (
       s_axil_rresp <= OKAY;
       s_axil_rdata <= '0;
     end else begin
-      if (state == STATE_WRITE) begin
+      if (write_taken) begin
         s_axil_bresp <= write_mapped ? OKAY : SLVERR;
       end
-      if (state == STATE_READ) begin
+      if (read_taken) begin
         s_axil_rresp <= read_mapped ? OKAY : SLVERR;
         s_axil_rdata <= read_value;
       end
@@ -198,8 +210,9 @@ module csr_slave (
   logic write_control;
   logic write_error;
 
-  assign write_control = (state == STATE_WRITE) && (write_word == 6'd0);
-  assign write_error   = (state == STATE_WRITE) && (write_word == 6'd2) && s_axil_wstrb[0];
+  // A write counts only at a handshake that the pin, sampled high, allows
+  assign write_control = write_taken && port_rst_n && (write_word == 6'd0);
+  assign write_error   = write_taken && port_rst_n && (write_word == 6'd2) && s_axil_wstrb[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
