@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/pnr/route.mk
 
 ROUTE_STAGES := cts route_global route_detail final
 ROUTE_COMMON  = $(PNR_COMMON) $(TECH_DIR)/cts_cells.txt $(TECH_DIR)/hold_cells.txt $(FLOW_DIR)/lib/repair_cells.tcl \
-                $(TOOLS_DIR)/pnr/route.mk
+                $(TOOLS_DIR)/pnr/route.mk $(TOOLS_DIR)/pnr/route_checks.tcl
 
 # A level with a scripted change on its routed database hands off the
 # changed layout.

@@ -107,11 +107,7 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
-detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
-set channel [open $report_dir/eco_drc.rpt]
-set route_violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "router violations: $route_violations"
+check_routed_wires $report_dir/eco_drc.rpt
 
 # ----------------------------------------------------------------------
 # ECO database, netlist and parasitics

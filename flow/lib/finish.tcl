@@ -26,7 +26,7 @@ if {$antenna_faults > 0} {
 # Fill
 # ----------------------------------------------------------------------
 # Every free site gets a decap or filler cell. The decap cells' M1 can
-# break spacing to the routed wires, so the router's check runs again.
+# break spacing to the routed wires, so the routed wires are checked again.
 set filler_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -39,11 +39,7 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
-set channel [open $report_dir/final_drc.rpt]
-set route_violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "router violations after fill: $route_violations"
+check_routed_wires $report_dir/final_drc.rpt
 
 # ----------------------------------------------------------------------
 # Final database

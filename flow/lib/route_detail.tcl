@@ -43,13 +43,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/route_detail_drc.rpt -verbose 1
 
-detailed_route -check_only -output_drc $report_dir/route_detail_drc.rpt
-set channel [open $report_dir/route_detail_drc.rpt]
-set route_violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "router violations: $route_violations"
-set wiring_faults [check_wiring]
-puts "wiring faults: $wiring_faults"
+check_routed_wires $report_dir/route_detail_drc.rpt
 
 # The database is saved ahead of the extraction, which drops the router's
 # patches.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# setup.tcl    Libraries, block settings and stage database handling
+# setup.tcl    Libraries, block settings, stage databases, wire checks
 # ----------------------------------------------------------------------
 
 set design       $::env(DESIGN)
@@ -94,4 +94,45 @@ proc save_stage {stage} {
   write_db  $::stage_dir/$stage.odb
   write_def $::stage_dir/$stage.def
   puts "stage $stage saved in $::stage_dir"
+}
+
+# Router violations and wiring faults of the routed wires fail the stage.
+# The report is deleted first and must be written again, and its records
+# must match the router's own count, so that a check that did not run or a
+# report that cannot be read never passes as clean.
+proc check_routed_wires {report} {
+  source $::env(ROUTE_CHECKS_SCRIPT)
+  file delete -force $report
+  set router_count [check_route_rules $report]
+  if {![file isfile $report] || ![file readable $report]} {
+    error "router check wrote no readable report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set violations [regexp -all -line {^violation type} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "$report holds no violation record the flow can read"
+  }
+  if {$violations != $router_count} {
+    error "$report holds $violations violations, the router counted $router_count"
+  }
+  puts "router violations: $violations"
+
+  set wiring_faults [count_wiring_faults]
+  if {![string is integer -strict $wiring_faults]} {
+    error "wiring check gave no count: '$wiring_faults'"
+  }
+  puts "wiring faults: $wiring_faults"
+
+  set faults {}
+  if {$violations} {
+    lappend faults "$violations router violations, listed in $report"
+  }
+  if {$wiring_faults} {
+    lappend faults "$wiring_faults wiring faults, listed in the stage log"
+  }
+  if {[llength $faults]} {
+    error "routed wires fail: [join $faults { and }]"
+  }
 }
