@@ -81,7 +81,7 @@ measure_run = ( $(4) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)); status=$$?; \
 # its output.
 capture_run = ( $(3) $(call pnr_run,$(CHECKS_DIR)/$(1),$(2)) || { grep -m1 '^Error' $(2); exit 1; }; tail -1 $(2) )
 
-.PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat measure-handoff-sdc
+.PHONY: measure measure-vt measure-skew measure-margins measure-rc measure-flat measure-handoff-sdc measure-settings
 
 # The whole run's extraction of each corner comes with its report
 define timing_files
@@ -139,16 +139,30 @@ $(foreach level,$(LEVELS_MEASURED),$(eval $(call skew_level,$(level))))
 
 # stage_capture: level, stage. Slow-corner setup slack on the stage's own
 # estimate: placement before and after the tree, global routes after it.
-stage_estimate_place = ESTIMATE=placement CLOCK_TREE=0
+# Every stage is read against the constraints as sign-off reads them, so
+# the placement stage leaves out the setup allowances that the SDC adds
+# for the flow before the tree.
+stage_estimate_place = ESTIMATE=placement CLOCK_TREE=0 PRE_TREE_ALLOWANCE=0
 stage_estimate_cts   = ESTIMATE=placement CLOCK_TREE=1
 stage_estimate_route = ESTIMATE=global_routing CLOCK_TREE=1
 
+# stage_session: level, stage
+stage_session = $(call session,$(1),$(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(2)).odb,$(SDC_DIR)/$(1).sdc) \
+  $(stage_estimate_$(2)) STAGE=$(2)
+
+# The settings of each capture are kept in a file that is written again
+# only when they change, so that a changed setting captures the stage again.
+measure-settings: ;
+
 define stage_capture
-$(MEASURE_DIR)/$(1)/$(2).endpoints: $(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(2)).odb $(CHECKS_DIR)/stage_slack.tcl \
-  $(CHECKS_DIR)/timing_session.tcl
+$(MEASURE_DIR)/$(1)/$(2).settings: measure-settings
 	@mkdir -p $$(@D)
-	$(call capture_run,stage_slack.tcl,$(MEASURE_DIR)/$(1)/$(2).log,$(call session,$(1),$$<,$(SDC_DIR)/$(1).sdc) \
-	  $(stage_estimate_$(2)) STAGE=$(2) OUTPUT=$$(abspath $$@))
+	@echo '$(call stage_session,$(1),$(2))' | cmp -s - $$@ || echo '$(call stage_session,$(1),$(2))' > $$@
+
+$(MEASURE_DIR)/$(1)/$(2).endpoints: $(PNR_DIR)/$(1)/$(STAGE_DATABASE_$(2)).odb $(SDC_DIR)/$(1).sdc \
+  $(CHECKS_DIR)/stage_slack.tcl $(CHECKS_DIR)/timing_session.tcl $(MEASURE_DIR)/$(1)/$(2).settings
+	$(call capture_run,stage_slack.tcl,$(MEASURE_DIR)/$(1)/$(2).log,$(call stage_session,$(1),$(2)) \
+	  OUTPUT=$$(abspath $$@))
 .PHONY: measure-stage-$(1)-$(2)
 measure-stage-$(1)-$(2): $(MEASURE_DIR)/$(1)/$(2).endpoints
 endef

@@ -12,9 +12,17 @@ LANDED_SHARE = 95.0
 
 def read_slacks(path, stage_file):
     slacks = {}
+    constraints = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
+            if words[:2] == ["#", "constraints"]:
+                if len(words) != 7 or words[3:7:2] != ["clock_tree", "pre_tree_allowance"] \
+                        or not set(words[4:7:2]) <= {"0", "1"}:
+                    raise ValueError(f"{path}:{number}: unparsed constraints line")
+                constraints = {"file": words[2], "clock_tree": words[4] == "1",
+                               "pre_tree_allowance": words[6] == "1"}
+                continue
             if not words or words[0].startswith("#"):
                 continue
             if len(words) != 2:
@@ -29,7 +37,14 @@ def read_slacks(path, stage_file):
                     slacks[name] = float(value)
                 except ValueError:
                     raise ValueError(f"{path}:{number}: unparsed slack '{value}'") from None
-    return slacks
+    return slacks, constraints
+
+
+def reading(constraints):
+    if constraints["clock_tree"]:
+        return f"{constraints['file']} after the tree"
+    allowance = "with" if constraints["pre_tree_allowance"] else "without"
+    return f"{constraints['file']} before the tree, {allowance} the pre-tree allowance"
 
 
 def main():
@@ -43,8 +58,11 @@ def main():
         stages = dict(item.split("=", 1) for item in arguments.stages)
         if set(stages) != set(MARGINS_PS):
             raise ValueError(f"stages {sorted(stages)} given, {sorted(MARGINS_PS)} needed")
-        signoff = read_slacks(arguments.signoff, False)
-        captured = {stage: read_slacks(path, True) for stage, path in stages.items()}
+        signoff, _ = read_slacks(arguments.signoff, False)
+        captured = {}
+        constraints = {}
+        for stage, path in stages.items():
+            captured[stage], constraints[stage] = read_slacks(path, True)
     except (OSError, ValueError) as error:
         print(f"stage_margins: {arguments.level}: {error}")
         return 1
@@ -78,6 +96,18 @@ def main():
             failures.append(f"{stage}: {share:.1f}% landed within {margin:.0f} ps, {LANDED_SHARE:.0f}% needed")
     print("  worst: stage slack (ps); lost: endpoints gone or unconstrained at sign-off;"
           " deepest: largest miss below stage slack minus margin (ps)")
+
+    # A stage's slack counts only as read against the constraints that
+    # sign-off reads, without the setup allowances added before the tree.
+    print("  constraints read:")
+    for stage in ("place", "cts", "route"):
+        if constraints[stage] is None:
+            print(f"    {stage:6s} not stated in {stages[stage]}")
+            failures.append(f"{stage}: {stages[stage]} does not state the constraints its slack was read against")
+            continue
+        print(f"    {stage:6s} {reading(constraints[stage])}")
+        if not constraints[stage]["clock_tree"] and constraints[stage]["pre_tree_allowance"]:
+            failures.append(f"{stage}: slack read with the pre-tree allowance, not as sign-off reads the constraints")
 
     for failure in failures:
         print(f"FAIL  {arguments.level}: {failure}")

@@ -10,6 +10,7 @@ set endpoints   1000
 
 set channel [open $output_file.part w]
 puts $channel "# stage $stage of $level from $design_file"
+puts $channel "# constraints $sdc_file clock_tree $clock_tree pre_tree_allowance $pre_tree_allowance"
 puts $channel "# endpoint slack_ps"
 
 # ======================================================================

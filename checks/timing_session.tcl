@@ -43,6 +43,11 @@ set corners     [setting CORNERS slow]
 set clock_tree  [setting CLOCK_TREE 0]
 set estimate    [setting ESTIMATE none]
 
+set pre_tree_allowance [setting PRE_TREE_ALLOWANCE 1]
+if {$pre_tree_allowance ni {0 1}} {
+  error "PRE_TREE_ALLOWANCE is '$pre_tree_allowance', not 0 or 1"
+}
+
 # ======================================================================
 # Libraries
 # ======================================================================
@@ -121,9 +126,12 @@ if {$estimate_rules ne "none"} {
   estimate_from_rules [need_file $estimate_rules]
 }
 
+# Without the tree, PRE_TREE_ALLOWANCE=0 reads the constraints without the
+# setup allowances that they add before the tree, as sign-off reads them.
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
+set ::pre_tree_allowance $pre_tree_allowance
 read_sdc $sdc_file
 if {$clock_tree} {
   set_propagated_clock [all_clocks]

@@ -66,11 +66,14 @@ set csr  [at_mean_arrival csr_clk]
 # the egress outputs 47 ps below their placement estimate at the median,
 # and hold delay cells that the repair after the tree put on those outputs
 # then took them past the placement stage margin. Once the tree is built,
-# and at sign-off, the budgets below stand alone. The ingress and the
-# egress ready input keep theirs: with 40 ps more before the tree, the
-# repair on placement made the ready paths so fast that hold missed on
+# and at sign-off, the budgets below stand alone. The placement stage
+# margin is counted from slack read without the allowance
+# (::pre_tree_allowance set to 0), against these same budgets. The ingress
+# and the egress ready input keep theirs: with 40 ps more before the tree,
+# the repair on placement made the ready paths so fast that hold missed on
 # them by 10.4 ps at sign-off (trial t11 of run 27).
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+if {(![info exists ::clock_tree_built] || !$::clock_tree_built) &&
+    (![info exists ::pre_tree_allowance] || $::pre_tree_allowance)} {
   set egress_allowance 40
 } else {
   set egress_allowance 0

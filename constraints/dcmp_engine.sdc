@@ -16,8 +16,11 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # the hold delay cells take later: on the layout of the closure trial B3
 # (run 22), sign-off read the 1,000 worst endpoints 28 ps below their
 # placement estimate at the median. Once the tree is built, and at
-# sign-off, the uncertainty above stands alone.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# sign-off, the uncertainty above stands alone. The placement stage margin
+# is counted from slack read without the allowance (::pre_tree_allowance
+# set to 0), against the same 28 ps.
+if {(![info exists ::clock_tree_built] || !$::clock_tree_built) &&
+    (![info exists ::pre_tree_allowance] || $::pre_tree_allowance)} {
   set_clock_uncertainty -setup [expr {28 + 30}] [get_clocks core_clk]
 }
 

@@ -517,10 +517,15 @@ routing is an estimate and was not measured step by step.
 
 The margins are checked as the specification states them. The 1,000 worst
 endpoints of each stage are timed again at sign-off, and 95% of them must
-land no worse than their stage slack less the margin. Run 16 of the run log
-found 99.6%, 99.2% and 100.0% in the engine and 99.3%, 100.0% and 98.6% at
-the top, after placement, the clock tree and global routing, with the
-platform's estimation RC, which stood about 15% high. With the per-layer RC
+land no worse than their stage slack less the margin. Every stage's slack
+is read against the constraints as sign-off reads them, so the slack after
+placement leaves out the setup allowances that the constraints add for the
+flow before the tree (described below). The run log's figures after
+placement were read with these allowances in the engine from run 23 on and
+at the top from run 27 on. Run 16 of the run log found 99.6%, 99.2% and
+100.0% in the engine and 99.3%, 100.0% and 98.6% at the top, after
+placement, the clock tree and global routing, with the platform's
+estimation RC, which stood about 15% high. With the per-layer RC
 of section 8.2 the release run (run 21) found 98.8%, 100.0% and 96.2% at the
 top, but only 58.7%, 85.6% and 88.6% in the engine. There the estimate after
 global routing is unbiased, so the margins take the spread of the later
@@ -529,9 +534,9 @@ last nets into the engine's output registers, which read up to twice the
 estimated slew at sign-off.
 
 Three engine settings answer these causes. Before the tree is built, the
-engine's setup uncertainty holds 30 ps more, the median by which sign-off
-read the worst endpoints below their placement estimate in a trial build
-(run 22). Hold repair before detailed routing keeps 16 ps, the routed
+engine's setup uncertainty holds 30 ps more in the flow, the median by which
+sign-off read the worst endpoints below their placement estimate in a trial
+build (run 22). Hold repair before detailed routing keeps 16 ps, the routed
 margin of 12 ps and 4 ps for the spread of the global-route estimate, so
 that the repair on routed wires finds few endpoints left, and every hold
 repair keeps 30 ps of setup slack. Long nets on late paths are routed on M4
@@ -569,9 +574,9 @@ of their own, delayed there to the engines' inner clock (the flow option
 tree is about 460 ps deep, so a port path still shares little of it.
 
 Three top settings answer these causes (run 27). Before the tree, the
-egress outputs' setup budget holds 40 ps more, so that their placement
-estimate counts most of what the derates will take. Hold repair before
-detailed routing keeps 12 ps, the routed margin of 8 ps and 4 ps for the
+egress outputs' setup budget holds 40 ps more in the flow, so that the
+repairs on placement count most of what the derates will take. Hold repair
+before detailed routing keeps 12 ps, the routed margin of 8 ps and 4 ps for the
 spread of the global-route estimate, and leaves 20 ps of setup slack, so
 that the repair on routed wires finds few endpoints left: with 5 ps it put
 in 177 delay cells after the last estimate in one trial, with 12 ps two or
