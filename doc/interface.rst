@@ -151,9 +151,10 @@ the payload of a data chunk                     abort beat to its engine, which 
                                                 chunk with a format error (section 7.3)
 =============================================== ===========================================
 
-A packet that ends exactly at the end of a chunk ends normally. The chunk
-lengths in the headers are never checked against the packet length in any
-other way.
+A packet that ends after the last byte of one field of a chunk and before
+the next field of the same chunk ends inside that next field. A packet that
+ends exactly at the end of a chunk ends normally. The chunk lengths in the
+headers are never checked against the packet length in any other way.
 
 5 Egress
 ========
@@ -291,21 +292,38 @@ event                                         seen in the register
 ============================================= =============================================
 CTRL write                                    in the core logic and at every engine's
                                               ``cfg_enable`` no later than 8 ``core_clk``
-                                              cycles after ``bvalid`` rises
-beat accepted at the ingress or the egress    counted no later than 4 ``core_clk`` cycles
-                                              after its handshake
-parse error                                   recorded no later than 2 ``core_clk`` cycles
-                                              after the parser reaches the offending byte.
-                                              The parser reads the stream in order and waits
-                                              for a free engine before each data chunk, so
-                                              the delay after the beat's handshake has no
-                                              bound while the engines are busy
-engine takes or finishes a chunk              ``ENGINE_BUSY`` follows ``sts_busy`` 1 to 4
-                                              ``core_clk`` cycles later
+                                              cycles after ``bvalid`` rises, and
+                                              ``s_axis_tready`` follows ``CTRL.ENABLE``
+                                              within the same 8 cycles
+beat accepted at the ingress or the egress    counted, and ``ENGINE_STATUS`` updated for a
+                                              last beat, no later than 4 ``core_clk``
+                                              cycles after its handshake
+packet accepted at the ingress, with          ``PARSER_BUSY`` set from 2 ``core_clk``
+``CTRL.ENABLE`` set                           cycles after the handshake of its first beat,
+                                              and clear no later than 256 cycles after its
+                                              port end unless a later packet's first beat
+                                              has been accepted
+parse error, with ``CTRL.ENABLE`` set         recorded no later than 2 ``core_clk`` cycles
+                                              after the parser reaches the offending byte,
+                                              before the first egress beat of any chunk of
+                                              a later packet, and no later than 256 cycles
+                                              after the port end of its packet
+chunk in engine e                             ``ENGINE_BUSY[e]`` rises before the chunk's
+                                              first beat is valid at the egress, and falls
+                                              no later than 1 ``core_clk`` cycle after the
+                                              handshake of its last beat there
 read                                          returns the value that the register held in one
                                               ``core_clk`` cycle between the address handshake
                                               and ``rvalid``
 ============================================= =============================================
+
+The port end of a packet is the handshake of its last beat, or, if that is
+later, the egress handshake of the last beat of the last data chunk ahead of
+the packet's end or parse error, in this packet or an earlier one. An engine
+sends that beat only after it has received all of the chunk's beats, and the
+ingress holds at most 256 bytes that the parser has not read. After the port
+end the parser therefore reads the rest of the packet without waiting, at 5
+bytes in 4 cycles or faster.
 
 The last beat of a chunk that carries a status bit records its error at an
 exact edge. When its egress handshake is at the ``core_clk`` edge that ends
@@ -335,8 +353,8 @@ the offending byte is not seen at the ports.
 7.1 Engine ports
 ----------------
 
-The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 8 by
-default and may be 8 to 16.
+The engine's ports are listed in the following table. ``PARSE_WIDTH`` is 8 or
+16, and 8 by default.
 
 =========== ===== ===== =====================================================================
 port        dir   width description
@@ -437,7 +455,8 @@ are as follows.
 * After its reset ends, and after each chunk once its last beat has been
   accepted on ``out_``, the engine pulses ``in_free`` once, no later than 4
   cycles after the first cycle in which it is idle and ``cfg_enable`` is high.
-  It gives no ``in_free`` while ``cfg_enable`` is low.
+  It gives no ``in_free`` in a cycle that follows a cycle with ``cfg_enable``
+  low.
 * ``in_free`` sets the free flag. The parser sends a descriptor only to an
   engine whose free flag and enable are set, and then clears both the free
   flag and the credit counter. It picks the lowest-numbered such engine.
@@ -453,9 +472,9 @@ are as follows.
   pulse, even if ``cfg_enable`` has fallen since.
 
 The bus is registered once per column, and ``in_credit`` and ``in_free``
-return through one register per column. The protocol holds for any latency
-on either path. A beat sent without a credit, or a descriptor sent without a
-free flag, gives undefined results.
+return through one register per column. The protocol holds for any latency,
+the same on both paths. A beat sent without a credit, or a descriptor sent
+without a free flag, gives undefined results.
 
 7.3 Decoding and format errors
 ------------------------------
@@ -552,7 +571,9 @@ two, as ``FIGURE copy_latency_cycles N``.
 
 The engine fixes the number of cycles between several of its port events.
 These counts are exact, so a testbench can check them cycle by cycle. They
-are given for ``PARSE_WIDTH`` 8 and hold under these conditions:
+are given for ``PARSE_WIDTH`` 8. At ``PARSE_WIDTH`` 16 only the rows that do
+not depend on the width hold, which are all but the row of a chunk of one
+literal and that of a 64-byte copy. The counts hold under these conditions:
 
 * no other chunk is in the engine, and ``cfg_enable`` is high,
 * ``out_ready`` is high throughout,
@@ -592,13 +613,13 @@ the chunk has staged bytes, that is with its staging enable set and P above
 1,024, because those bytes are read back from the window first.
 
 A literal is parsed at ``PARSE_WIDTH`` payload bytes a cycle, one parse
-window a cycle. The full beats of a long literal therefore leave exactly
-64 / ``PARSE_WIDTH`` cycles apart (8 cycles), with or without staging.
+window a cycle. At ``PARSE_WIDTH`` 8 the full beats of a long literal
+therefore leave exactly 8 cycles apart, with or without staging.
 
-The copy rows hold under the conditions of section 7.5. The 64-byte copy
-starts at a source offset of 64 and follows a literal, so that its tag
-opens a data beat. Its later slices follow at one a cycle, 64 / 8 - 1 = 7
-cycles after the first.
+The copy rows hold under the conditions of section 7.5 for a copy whose tag
+opens a data beat. The 64-byte copy starts at a source offset of 64 and
+follows a literal, so that its tag opens a data beat. Its later slices follow
+at one a cycle, 64 / 8 - 1 = 7 cycles after the first.
 
 A parse window is the ``PARSE_WIDTH`` payload bytes from a multiple of
 ``PARSE_WIDTH``. Within one window, a copy takes output lanes in the slice of
@@ -690,8 +711,8 @@ descriptor sent and a credit returned in one       cannot occur, because the eng
 cycle                                              credit between ``in_free`` and the next
                                                    descriptor (a credit that arrives in the
                                                    descriptor cycle is discarded)
-``in_free`` and ``cfg_enable`` falling in one      no ``in_free`` until ``cfg_enable`` is high
-cycle                                              again
+``cfg_enable`` falling in the cycle of an          the pulse is given, because ``in_free``
+``in_free`` pulse                                  follows ``cfg_enable`` of the cycle before
 descriptor arriving after ``cfg_enable`` fell      taken and decoded
 ``CTRL.ENGINE_EN[e]`` cleared with a chunk in      the chunk completes and engine e takes no new
 engine e                                           one
@@ -801,6 +822,8 @@ case                                               outcome
 ================================================== ===============================================
 format error and staging overrun on one element    format error only
 abort beat after an earlier error                  the earlier status is kept
+abort beat that arrives before the engine reaches  the overrun or the format error, either is
+a staging overrun in the received bytes            allowed
 packet end at the last byte of a chunk             normal end, no abort
 ================================================== ===============================================
 
@@ -834,10 +857,16 @@ register slave                      2 (csr)    ``s_axil_awready``, ``wready``, `
                                                ``bvalid``, ``rvalid`` low
 =================================== ========== ==============================================
 
+The ports close ahead of the logic. The port blocks close ``s_axis_tready``
+and ``m_axis_tvalid`` from edge 1, through a registered copy of
+``core_rst_n`` in each block, and ``m_axis_tvalid`` may fall there without a
+handshake. The register slave lowers ``awready``, ``wready`` and ``arready``
+and drops a pending ``bvalid`` or ``rvalid`` at edge 0, and at edge 1 a
+registered copy of ``csr_rst_n`` keeps it from accepting an access.
+
 The logic stays in reset for as many edges as the pin was sampled low. A
 transfer accepted before the reset reaches the logic is lost with the rest of
-its state. ``m_axis_tvalid`` may fall without a handshake when the reset
-arrives.
+its state.
 
 9.2 Minimum lengths
 -------------------
@@ -849,12 +878,14 @@ gives before its own reset are taken by the top one edge later, and the top
 must still be in reset then, or a stale ``in_free`` or ``in_credit`` would
 mark an engine free while it is in reset. This gives 6 + 1 = 7. The same
 length also keeps the top's ``out_ready`` low until every engine's
-``out_valid`` is low, which needs only 6.
+``out_valid`` is low, which needs only 6. At the engine pin ``core_rst_n`` is
+low for at least 7 cycles, as at the cluster pin.
 
 ``csr_rst_n`` must be sampled low on at least 1 rising edge of ``csr_clk``.
-Every flop and clock gate it reaches is at the same depth of 2 flops, one edge
-clears them all, and the core logic, which only samples ``CTRL`` and the
-slave's request flops, holds no handshake that a register reset must clear.
+One edge closes the slave's ports (section 9.1), and every flop and clock gate
+behind the 2-flop pipeline is at the same depth, so one edge clears them all.
+The core logic, which only samples ``CTRL`` and the slave's request flops,
+holds no handshake that a register reset must clear.
 
 9.3 Core reset alone
 --------------------
@@ -877,23 +908,26 @@ chunk waits until then.
 ------------------------
 
 A register reset sets ``CTRL`` to 0x0000FF03 and clears the register slave. A
-transaction whose response handshake has not completed is dropped without a
-response, and a write among them may or may not have taken effect. The core
-logic keeps running and sees the reset value of ``CTRL`` from the first reset
-edge, so the staging enable and all engine enables are set. Chunks in flight
-keep the mode of their descriptors. ``ERROR``, the counters and the status
-registers keep their values. The slave accepts an access that is presented in
-the first cycle after the reset ends and answers it once the slave leaves
-reset, 2 ``csr_clk`` edges after the first edge that samples ``csr_rst_n``
-high.
+transaction whose response handshake has not completed by edge 0 is dropped,
+and no response to it is given after the reset. A write changes ``CTRL`` or
+clears ``ERROR`` bits only at a handshake edge that samples ``csr_rst_n``
+high, so a dropped write has taken effect if its handshake came before edge 0
+and has not otherwise. The core logic keeps running and sees the reset value
+of ``CTRL`` from the ``core_clk`` edge after edge 2 of the register reset, so
+the staging enable and all engine enables are set. Chunks in flight keep the
+mode of their descriptors. ``ERROR``, the counters and the status registers
+keep their values. The slave accepts an access that is presented in the first
+cycle after the reset ends and answers it once the slave leaves reset, 2
+``csr_clk`` edges after the first edge that samples ``csr_rst_n`` high.
 
 9.5 Both resets
 ---------------
 
 With both resets asserted, the results of sections 9.3 and 9.4 both apply, and
 each reset must meet its own minimum length. The resets may start and end in
-either order. While the register reset is asserted the core logic sees the
-reset value of ``CTRL``.
+either order. The core logic sees the reset value of ``CTRL`` from the
+``core_clk`` edge after edge 2 of the register reset, or from its first edge
+out of its own reset if that is later, until ``CTRL`` is written.
 
 The transfers between the clocks are ``CTRL`` into the core logic, the clear
 of ``ERROR`` bits, and the read of a core register. A reset in any cycle of one
@@ -904,7 +938,8 @@ transfer                         reset          outcome
 ================================ ============== ==============================================
 ``CTRL`` write                   register       ``CTRL`` ends at its reset value
 ``CTRL`` write                   core           the write completes normally
-``ERROR`` clear                  register       the bits are cleared or kept, either is allowed
+``ERROR`` clear                  register       the bits are cleared if the write's handshake came
+                                                before edge 0, and kept otherwise
 ``ERROR`` clear                  core           all bits 0 after the reset
 read of a core register          register       the read is dropped without a response
 read of a core register          core           returns the value before the reset or the reset

@@ -30,7 +30,7 @@ clocks            ``core_clk`` 937.5 ps, ``csr_clk`` 1,875 ps, same source
 resets            ``core_rst_n``, ``csr_rst_n``, active low, synchronous
 modes             ``func``, and ``shift`` (scan shift at 100 MHz, ``scan_en`` high)
 window SRAM       ``fakeram_256x128`` behind the wrapper ``window_bank``
-sizing parameter  ``PARSE_WIDTH``, byte offsets per parse window, 8 (8 to 16 allowed)
+sizing parameter  ``PARSE_WIDTH``, byte offsets per parse window, 8 (8 or 16 allowed)
 ================= ====================================================================
 
 2 Top-level units
@@ -124,6 +124,11 @@ delivers each chunk sequentially, and an engine that took its input at its
 decode rate would hold the ingress for the whole chunk. Each engine therefore
 takes its compressed chunk at up to 64 bytes a cycle (section 3.3). When all
 eight are busy the merge weights give each engine an eighth of the egress.
+The sustained workload is the case generator's set of 13 data-lake pages of
+16 to 56 KiB (418.5 KiB in all) of integer, quantity, timestamp, dictionary,
+float and text columns, each framed by the Snappy library as a stream of one
+data chunk, in packets of one to three pages and sent three times with
+staging on, a beat always offered at the ingress and the egress always ready.
 
 Because an engine issues about one copy a cycle (section 3.1), its rate on
 the workload is set by its copies more than by its width, and a wider parse
@@ -201,7 +206,9 @@ one flop per column on the way to the engines, then 2 flops inside each
 engine. ``csr_rst_n`` passes 2 flops at the top. Each reset pin drives flop
 inputs only, the first stage of its pipeline and one registered copy in each
 port block of its clock, which closes that port's handshakes until the
-pipelined reset holds the logic. Every flop has a synchronous reset or none,
+pipelined reset holds the logic. ``csr_rst_n`` also reaches the register
+slave's ready and response flops, which it clears at the first edge that
+samples it low. Every flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset. The minimum lengths that
 follow from these depths and the effect of each reset are given in section 9
 of the interface specification.
@@ -328,8 +335,8 @@ nearest the planned engine size. It is also the only one that meets the
 throughput target of section 3.2 on the workload. The cluster bench measured
 4.171 bytes of egress a cycle per offset at 8 and 2.086 at 16, against the
 target of 3.5. Both figures are about 33.4 bytes a cycle, because an engine
-issues about one copy a cycle at either width. The specification still
-allows 8 to 16.
+issues about one copy a cycle at either width. The specification allows 8
+or 16.
 
 6.2 Outlines
 ------------

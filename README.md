@@ -52,7 +52,7 @@ SRAM view, so those figures are estimates.
 | top setup slack, SS | 0 ps | +8.1 ps (`m_axis_tready` to the egress read pointer) | 16d54fa, run 28 |
 | top hold slack, SS, TT and FF | 0 ps | +3.6 ps (FF, `m_axis_tready` to the egress queue's `has_space`) | 16d54fa, run 28 |
 | flat timing across both levels | setup and hold met | met in both modes at SS and FF; top +7.7 ps setup (`m_axis_tready` to the egress read pointer, SS), +0.8 ps hold (FF); engines +55.0 ps, +9.9 ps | 16d54fa, run 28 (`make measure-flat`) |
-| copy latency | at most 13 cycles | 10 cycles, asserted exactly | 16d54fa, run 28 (engine bench `test=copy_latency`) |
+| copy latency | at most 13 cycles | 10 cycles for a copy whose tag opens a data beat, asserted exactly | 16d54fa, run 28 (engine bench `test=copy_latency`) |
 | sustained egress per parse offset | at least 3.5 B/cycle | 4.171 B/cycle (PARSE_WIDTH 8) | 16d54fa, run 28 (cluster bench `test=workload`, goal of the top's run) |
 | engine utilization | 52% | 53.05% | 16d54fa, run 28 |
 | outlines | frozen at RTL freeze | engine 260.928 x 260.820 um, top 1,118.880 x 671.220 um | 16d54fa, run 28 (goals) |
