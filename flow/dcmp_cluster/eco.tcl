@@ -38,6 +38,124 @@ proc endpoint_setup_ps {pin} {
   get_property $pin slack_max
 }
 
+# ----------------------------------------------------------------------
+# Port budgets against each corner's own reference register
+# ----------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock
+# arrival. This session chose it before the parasitics were read, with
+# both corners loaded, and on the layout of run 27 the egress registers
+# shared its clock path so far down that m_axis_tdata[424] was credited
+# with 68 ps of common path at the slow corner and read +43.9 ps. The
+# flat timing and each corner's hand-off SDC, with one corner loaded,
+# take another register, credit 20 ps and read +0.1 ps (run 28). On the
+# layout of run 29 this session read the ready path into has_space at
+# +3.1 ps of hold, and flat timing read it at -0.8 ps. So every step
+# below reads the port paths against each corner's own register: setup
+# at the slow corner with the slow corner's register in force, and hold
+# at the fast corner with a shift, taken before any cell changes, from
+# that reading to the one with the fast corner's register.
+
+# The register nearest a clock's mean arrival at one corner, among the
+# rising-edge registers that are no macro or clock gate; ties go to the
+# first name.
+proc corner_reference {clock scene} {
+  set name [get_name [get_clocks $clock]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] ||
+        [llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set head "($name ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend arrivals [list [get_full_name $pin] $pin [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "corner_reference: $clock reaches no register at the $scene corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 2 }]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 2 [lsort -index 0 [lmap entry $arrivals {
+    lreplace $entry 2 2 [expr {abs([lindex $entry 2] - $mean)}]
+  }]]]
+  puts "eco: $clock at the $scene corner counts from [lindex $ranked 0 0]"
+  return [lindex $ranked 0 1]
+}
+
+proc corner_budget {clock} {
+  list -clock $clock -reference_pin [dict get $::eco_references $clock]
+}
+
+# The constraints with the port budgets counted from the given registers.
+# They set the port loads, which the timer counts only once the
+# parasitics are read again.
+proc read_constraints_from {references} {
+  set ::eco_references $references
+  set channel [open $::sdc_file]
+  set text [read $channel]
+  close $channel
+  if {![regsub -all {\mat_mean_arrival\M} $text corner_budget text]} {
+    error "$::sdc_file sets no port budget from the mean clock arrival"
+  }
+  set path $::stage_dir/eco_reference.sdc
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  read_sdc $path
+  set_propagated_clock [all_clocks]
+  read_spef $::source_dir/final.spef
+}
+
+proc port_slacks {ports delay scene} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -to $ports -path_delay $delay -scene $scene -group_path_count [llength $ports] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# The registers that the session counts from, taken back afterwards. The
+# session chose them before the parasitics were read.
+set session_references [dict create]
+foreach clock {core_clk csr_clk} budget [list $core $csr] {
+  set at [lsearch -exact $budget -reference_pin]
+  if {$at < 0} {
+    error "eco: the port budgets of $clock name no reference register"
+  }
+  dict set session_references $clock [lindex $budget [expr {$at + 1}]]
+}
+
+set references [dict create]
+foreach scene {slow fast} {
+  foreach clock {core_clk csr_clk} {
+    dict set references $scene $clock [corner_reference $clock $scene]
+  }
+}
+
+# Hold shift of each endpoint given, from the fast corner's reading with
+# the slow corner's register to the one with its own
+proc hold_shifts {endpoints} {
+  set shifts [dict create]
+  read_constraints_from [dict get $::references fast]
+  foreach endpoint $endpoints {
+    dict set shifts [get_full_name $endpoint] [get_property $endpoint slack_min]
+  }
+  read_constraints_from [dict get $::references slow]
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set slack [get_property $endpoint slack_min]
+    if {$slack eq "" || [dict get $shifts $name] eq ""} {
+      error "eco: no hold path to $name"
+    }
+    dict set shifts $name [expr {[dict get $shifts $name] - $slack}]
+  }
+  return $shifts
+}
+
+read_constraints_from [dict get $references slow]
+
 # Faster flavour, same footprint
 # Each cell on a failing path takes the next faster flavour. The swap is
 # kept where the endpoint's setup slack rises and the worst hold slack of
@@ -90,11 +208,16 @@ puts "eco: $swapped cells take a faster flavour"
 # under eco_hold_target at the fast corner takes the next longer delay
 # cell, or a slower flavour, on the cells that drive it alone, from its
 # D pin back (a plain buffer steps to the shortest delay cell), one step
-# at a time, where its setup slack stays at eco_hold_setup_floor or above
-# and the design's worst hold does not fall. Where no such step is left,
-# the cells on its path that drive other endpoints too take a slower
-# flavour, each round the one that gains the most hold for the setup it
-# costs, where every endpoint that the cell reaches keeps the floor.
+# at a time, where its setup slack stays at eco_hold_setup_floor or at
+# least at its new hold slack, and the design's worst hold does not fall.
+# The second bound lets an endpoint whose setup stands far above its hold
+# spend setup down to the middle of its window: on the layout of run 29
+# has_space kept 18.2 ps of setup and 1.1 ps of hold, which flat timing
+# read at -0.8 ps, and a slower flavour of its last cell gave 5.1 ps and
+# 4.4 ps. Where no such step is left, the cells on its path that drive
+# other endpoints too take a slower flavour, each round the one that gains
+# the most hold for the setup it costs, where every endpoint that the cell
+# reaches keeps the floor.
 # The router read setup on these paths 11.3 ps better than sign-off on
 # the layout of run 23 (17.1 against 5.8 ps) and within 2 ps of it on the
 # trials of run 27 (16.2 against 14.6 ps on trial t15). On those trials,
@@ -127,7 +250,9 @@ proc longer_delay_master {name} {
 }
 
 proc endpoint_hold_ps {pin} {
-  get_property $pin slack_min
+  set name [get_full_name $pin]
+  set shift [expr {[dict exists $::endpoint_shifts $name] ? [dict get $::endpoint_shifts $name] : 0.0}]
+  expr {[get_property $pin slack_min] + $shift}
 }
 
 proc slower_flavour_master {name} {
@@ -225,12 +350,18 @@ proc least_setup_ps {endpoints} {
   return $least
 }
 
+# Endpoints under the target with the fast corner's own register
+set endpoint_shifts [dict create]
+read_constraints_from [dict get $references fast]
+set hold_endpoints [lmap path [find_timing_paths -path_delay min -scene fast -group_path_count $eco_path_count \
+  -endpoint_path_count 1 -slack_max $eco_hold_target] { get_property $path endpoint }]
+set endpoint_shifts [hold_shifts $hold_endpoints]
+puts "eco: [llength $hold_endpoints] endpoints under $eco_hold_target ps of hold at the fast corner\
+  with its own reference register"
+
 set lengthened 0
-set hold_paths [find_timing_paths -path_delay min -scene fast -group_path_count $eco_path_count \
-  -endpoint_path_count 1 -slack_max $eco_hold_target]
-puts "eco: [llength $hold_paths] endpoints under $eco_hold_target ps of hold at the fast corner"
-foreach hold_path $hold_paths {
-  set hold_endpoint [get_property $hold_path endpoint]
+foreach hold_endpoint $hold_endpoints {
+  set hold_path [lindex [find_timing_paths -to $hold_endpoint -path_delay min -scene fast] 0]
   foreach cell [private_cells $hold_path] {
     while {[endpoint_hold_ps $hold_endpoint] < $eco_hold_target} {
       set old_master [$cell getMaster]
@@ -242,8 +373,12 @@ foreach hold_path $hold_paths {
       set hold_before [endpoint_hold_ps $hold_endpoint]
       set worst_before [worst_hold_ps]
       $cell swapMaster $step
-      if {[endpoint_setup_ps $hold_endpoint] < $eco_hold_setup_floor ||
-          [endpoint_hold_ps $hold_endpoint] <= $hold_before || [worst_hold_ps] < $worst_before} {
+      set setup_after [endpoint_setup_ps $hold_endpoint]
+      set hold_after  [endpoint_hold_ps $hold_endpoint]
+      if {$setup_after < min($eco_hold_setup_floor, $hold_after) ||
+          $hold_after <= $hold_before || [worst_hold_ps] < $worst_before} {
+        puts "eco: [$cell getName] [$old_master getName] -> [$step getName] not taken,\
+          setup [format %.2f [endpoint_setup_ps $hold_endpoint]] ps, hold [format %.2f [endpoint_hold_ps $hold_endpoint]] ps"
         $cell swapMaster $old_master
         break
       }
@@ -290,86 +425,21 @@ foreach hold_path $hold_paths {
     puts "eco: [$cell getName] [$old_master getName] -> [$step getName], shared by $count endpoints,\
       hold [format %.2f $hold_before] -> [format %.2f [endpoint_hold_ps $hold_endpoint]] ps"
   }
+  if {[endpoint_hold_ps $hold_endpoint] < $eco_hold_target} {
+    puts "eco: [get_full_name $hold_endpoint] keeps [format %.2f [endpoint_hold_ps $hold_endpoint]] ps of hold,\
+      setup [format %.2f [endpoint_setup_ps $hold_endpoint]] ps"
+  }
 }
 puts "eco: $lengthened cells take a longer delay or a slower flavour"
 
 # ----------------------------------------------------------------------
-# Egress outputs against each corner's own reference register
+# Egress outputs
 # ----------------------------------------------------------------------
-# The port budgets count from the register nearest the mean clock
-# arrival. This session chose it before the parasitics were read, with
-# both corners loaded, and on the layout of run 27 the egress registers
-# shared its clock path so far down that m_axis_tdata[424] was credited
-# with 68 ps of common path at the slow corner and read +43.9 ps. The
-# flat timing and each corner's hand-off SDC, with one corner loaded,
-# take another register, credit 20 ps and read +0.1 ps (run 28). So the
-# egress outputs are read here against each corner's own register, and
-# the cells that drive one output alone take a faster flavour until its
+# The cells that drive one output alone take a faster flavour until its
 # setup keeps eco_output_margin at the slow corner, where its hold at the
 # fast corner keeps eco_output_hold_floor.
 set eco_output_margin     15.0
 set eco_output_hold_floor 5.0
-
-# The register nearest a clock's mean arrival at one corner, among the
-# rising-edge registers that are no macro or clock gate; ties go to the
-# first name.
-proc corner_reference {clock scene} {
-  set name [get_name [get_clocks $clock]]
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro] ||
-        [llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
-    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
-    set head "($name ^) r "
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend arrivals [list [get_full_name $pin] $pin [expr {($early + $late) / 2.0}]]
-    }
-  }
-  if {![llength $arrivals]} {
-    error "corner_reference: $clock reaches no register at the $scene corner"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 2 }]] / [llength $arrivals]}]
-  set ranked [lsort -real -index 2 [lsort -index 0 [lmap entry $arrivals {
-    lreplace $entry 2 2 [expr {abs([lindex $entry 2] - $mean)}]
-  }]]]
-  puts "eco: $clock at the $scene corner counts from [lindex $ranked 0 0]"
-  return [lindex $ranked 0 1]
-}
-
-proc corner_budget {clock} {
-  list -clock $clock -reference_pin [dict get $::eco_references $clock]
-}
-
-# The constraints with the port budgets counted from the given registers.
-# They set the port loads, which the timer counts only once the
-# parasitics are read again.
-proc read_constraints_from {references} {
-  set ::eco_references $references
-  set channel [open $::sdc_file]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {\mat_mean_arrival\M} $text corner_budget text]} {
-    error "$::sdc_file sets no port budget from the mean clock arrival"
-  }
-  set path $::stage_dir/eco_reference.sdc
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-  read_sdc $path
-  set_propagated_clock [all_clocks]
-  read_spef $::source_dir/final.spef
-}
-
-proc port_slacks {ports delay scene} {
-  set slacks [dict create]
-  foreach path [find_timing_paths -to $ports -path_delay $delay -scene $scene -group_path_count [llength $ports] \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  return $slacks
-}
 
 # Cells on a path from its end back that drive nothing else; ports are
 # left out.
@@ -388,23 +458,6 @@ proc output_cells {path} {
   return $cells
 }
 
-# The registers that the session counts from, taken back afterwards. The
-# session chose them before the parasitics were read.
-set session_references [dict create]
-foreach clock {core_clk csr_clk} budget [list $core $csr] {
-  set at [lsearch -exact $budget -reference_pin]
-  if {$at < 0} {
-    error "eco: the port budgets of $clock name no reference register"
-  }
-  dict set session_references $clock [lindex $budget [expr {$at + 1}]]
-}
-
-set references [dict create]
-foreach scene {slow fast} {
-  foreach clock {core_clk csr_clk} {
-    dict set references $scene $clock [corner_reference $clock $scene]
-  }
-}
 set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid m_axis_tid[*] m_axis_tuser[*]}]
 
 # Hold at the fast corner with its own register, and the shift from that
