@@ -89,7 +89,8 @@
       "+test=engines",
       "+test=single_engine",
       "+test=workload +cases=workload +packets=2 +gaps",
-      "+test=meet"
+      "+test=meet",
+      "+test=register_cut"
     ]
   },
   "spec": "doc/interface.rst",

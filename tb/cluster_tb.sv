@@ -1824,6 +1824,305 @@ module cluster_tb;
     $display("resets in each cycle of a CTRL write, an ERROR clear and a counter read: 8 offsets each, both resets");
   endtask
 
+  // ------------------------------------------------------------------------
+  // Register resets that cut a transaction
+  // ------------------------------------------------------------------------
+
+  localparam int CUT_READ   = 0;
+  localparam int CUT_CTRL   = 1;
+  localparam int CUT_ERROR  = 2;
+  localparam int CUT_STATUS = 3;
+
+  localparam int CUT_FIRST_START = -1;
+  localparam int CUT_LAST_START  = 5;
+  localparam int CUT_QUIET       = 8;
+
+  localparam logic [31:0] CUT_CTRL_BEFORE = 32'h0000_FE03;
+  localparam logic [31:0] CUT_CTRL_DATA   = 32'h0000_0F01;
+
+  int cut_misses = 0;
+
+  // Accesses cut before their address handshake, between it and the
+  // response, after the response, and presented after the reset
+  int cut_outcomes [4] = '{default: 0};
+
+  task automatic cut_miss(string message);
+    cut_misses++;
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endtask
+
+  // One access cut by a register reset, driven cycle by cycle. The access
+  // is due in csr cycle 0 and the pin is low in cycles start to
+  // start + length - 1. The master is reset with the pin, or one edge later
+  // with `late`, and an access it has not presented by then is presented
+  // once its reset ends. While in reset it drives its valids and readies
+  // low and a clear of both ERROR bits on the write channels, so a pending
+  // response stays pending.
+  // A response is allowed in a cycle with the pin high only for an address
+  // handshake at an edge that sampled the pin high since the last low one.
+  task automatic register_cut(input int kind, input int length, input int start, input bit late, input string what,
+                              output bit taken_before, output bit taken_after, output bit answered_before);
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    bit          pin_low;
+    bit          master_reset;
+    bit          reset_done;
+    bit          issued;
+    bit          presenting;
+    bit          handshake;
+    int          writes_open;
+    int          reads_open;
+    int          waited;
+    int          open_cycles;
+    int          quiet;
+
+    write = (kind != CUT_READ);
+    case (kind)
+      CUT_CTRL:   {address, data} = {CTRL_ADDRESS, CUT_CTRL_DATA};
+      CUT_ERROR:  {address, data} = {ERROR_ADDRESS, 32'h1};
+      CUT_STATUS: {address, data} = {STATUS_ADDRESS, 32'hFFFF_FFFF};
+      default:    {address, data} = {STATUS_ADDRESS, 32'h0};
+    endcase
+    {taken_before, taken_after, answered_before} = '0;
+    {issued, presenting} = '0;
+    writes_open = 0;
+    reads_open = 0;
+    waited = 0;
+    open_cycles = 0;
+    quiet = 0;
+
+    for (int step = -2; quiet < CUT_QUIET; step++) begin
+      csr_point();
+      pin_low = (step >= start && step < start + length);
+      master_reset = late ? (step > start && step <= start + length) : pin_low;
+      reset_done = (step >= start + length);
+
+      // Pin
+      if (pin_low && !csr_reset_pin) begin
+        csr_reset_pin = 1'b1;
+        csr_reset_start = csr_cycle;
+      end
+      if (!pin_low && csr_reset_pin) begin
+        csr_reset_pin = 1'b0;
+        csr_reset_end = csr_cycle;
+        ctrl_value = CTRL_RESET;
+      end
+      csr_rst_n = !pin_low;
+
+      // Master
+      if (master_reset) begin
+        presenting = 1'b0;
+        {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid} = '0;
+        s_axil_awaddr = ERROR_ADDRESS;
+        s_axil_wdata = 32'h3;
+        s_axil_wstrb = 4'hF;
+        s_axil_araddr = $urandom();
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+      end
+      else begin
+        if (!issued && step >= 0) begin
+          issued = 1'b1;
+          presenting = 1'b1;
+        end
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        s_axil_awvalid = presenting && write;
+        s_axil_wvalid = presenting && write;
+        s_axil_arvalid = presenting && !write;
+        s_axil_awaddr = (presenting && write) ? address : 8'($urandom());
+        s_axil_wdata = (presenting && write) ? data : $urandom();
+        s_axil_wstrb = (presenting && write) ? 4'hF : 4'($urandom());
+        s_axil_araddr = (presenting && !write) ? address : 8'($urandom());
+      end
+
+      // Address handshake at the edge that ends this cycle
+      handshake = 1'b0;
+      if (presenting) begin
+        if (write) begin
+          handshake = (s_axil_awready === 1'b1 && s_axil_wready === 1'b1);
+          if (!handshake && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)) begin
+            cut_miss($sformatf("%s: awready %b and wready %b apart in csr cycle %0d", what, s_axil_awready, s_axil_wready, step));
+          end
+        end
+        else begin
+          handshake = (s_axil_arready === 1'b1);
+        end
+        waited++;
+        if (waited > HANDSHAKE_LIMIT) fail($sformatf("%s: no address handshake", what));
+      end
+      if (handshake) begin
+        presenting = 1'b0;
+        if (!pin_low) begin
+          if (write) writes_open++;
+          else reads_open++;
+          if (reset_done) taken_after = 1'b1;
+          else taken_before = 1'b1;
+        end
+      end
+
+      // Responses, judged in the cycles with the pin high
+      if (!pin_low && s_axil_bvalid === 1'b1) begin
+        if (writes_open == 0) begin
+          cut_miss($sformatf("%s: bvalid in csr cycle %0d with no write outstanding", what, step));
+        end
+        else if (s_axil_bready) begin
+          writes_open--;
+          if (!reset_done) answered_before = 1'b1;
+          if (s_axil_bresp !== OKAY) cut_miss($sformatf("%s: bresp %b", what, s_axil_bresp));
+        end
+      end
+      if (!pin_low && s_axil_rvalid === 1'b1) begin
+        if (reads_open == 0) begin
+          cut_miss($sformatf("%s: rvalid in csr cycle %0d with no read outstanding, rdata %08h", what, step, s_axil_rdata));
+        end
+        else if (s_axil_rready) begin
+          reads_open--;
+          if (!reset_done) answered_before = 1'b1;
+          if (s_axil_rresp !== OKAY || s_axil_rdata !== 32'h0) begin
+            cut_miss($sformatf("%s: STATUS read %08h, response %b", what, s_axil_rdata, s_axil_rresp));
+          end
+        end
+      end
+      if (pin_low) begin
+        writes_open = 0;
+        reads_open = 0;
+      end
+      open_cycles = (writes_open + reads_open > 0) ? open_cycles + 1 : 0;
+      if (open_cycles > RESPONSE_LIMIT) fail($sformatf("%s: no response %0d cycles after the handshake", what, RESPONSE_LIMIT));
+
+      // Quiet cycles after the reset with nothing open
+      if (reset_done && !master_reset && issued && !presenting && writes_open + reads_open == 0) quiet++;
+      else quiet = 0;
+    end
+
+    {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bready, s_axil_rready} = '0;
+  endtask
+
+  // Both ERROR bits set again by a chunk with a CRC error and a bad header
+  task automatic raise_errors(string what);
+    framing_packet packet;
+    snappy_chunk chunk;
+    if (ctrl_value != CTRL_RESET) begin
+      ctrl_value = CTRL_RESET;
+      write_register(CTRL_ADDRESS, ctrl_value);
+      repeat (CTRL_LAG) @(negedge core_clk);
+    end
+    engine_mask = 8'hFF;
+    packet = new();
+    chunk = random_compressed(300);
+    chunk.corrupt_crc();
+    chunk.staging = staging_enabled();
+    packet.data_chunk(chunk);
+    packet.bad_header(8'h05, 4);
+    send_packet(packet);
+    wait_done(what);
+    expect_register(ERROR_ADDRESS, 32'h3, what);
+  endtask
+
+  // A write of 1 to ERROR.PARSE takes effect only at a handshake edge that
+  // samples the pin high, and once bvalid has been seen it must have. CTRL
+  // reads its reset value unless the CTRL write was taken after the reset.
+  task automatic register_cut_case(int kind, int length, int start, bit late);
+    string       names [4] = '{"read of STATUS", "write to CTRL", "write to ERROR", "write to STATUS"};
+    string       what;
+    string       master;
+    string       taken;
+    string       expected_error;
+    bit          taken_before;
+    bit          taken_after;
+    bit          answered_before;
+    bit          missed;
+    logic [31:0] error_value;
+    logic [31:0] ctrl_read;
+    logic [31:0] ctrl_expected;
+    int          misses;
+    if (late) master = "one edge later";
+    else master = "with the pin";
+    what = $sformatf("%s, %0d-cycle reset from cycle %0d, master reset %s", names[kind], length, start, master);
+    misses = cut_misses;
+
+    // Normal write and read before the cut
+    ctrl_value = CUT_CTRL_BEFORE;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    expect_register(CTRL_ADDRESS, ctrl_value, {what, ", CTRL before the cut"});
+
+    register_cut(kind, length, start, late, what, taken_before, taken_after, answered_before);
+
+    // ERROR
+    read_register(ERROR_ADDRESS, error_value);
+    if (kind == CUT_ERROR && (taken_after || answered_before)) begin
+      missed = (error_value !== 32'h2);
+      expected_error = "00000002";
+    end
+    else if (kind == CUT_ERROR && taken_before) begin
+      missed = (error_value !== 32'h2 && error_value !== 32'h3);
+      expected_error = "00000002 or 00000003";
+    end
+    else begin
+      missed = (error_value !== 32'h3);
+      expected_error = "00000003";
+    end
+    if (missed) cut_miss($sformatf("%s: ERROR reads %08h after the reset, expected %s", what, error_value, expected_error));
+
+    // CTRL
+    ctrl_expected = (kind == CUT_CTRL && taken_after) ? CUT_CTRL_DATA : CTRL_RESET;
+    read_register(CTRL_ADDRESS, ctrl_read);
+    if (ctrl_read !== ctrl_expected) begin
+      cut_miss($sformatf("%s: CTRL reads %08h after the reset, expected %08h", what, ctrl_read, ctrl_expected));
+    end
+    ctrl_value = ctrl_read;
+
+    if (taken_after) cut_outcomes[3]++;
+    else if (answered_before) cut_outcomes[2]++;
+    else if (taken_before) cut_outcomes[1]++;
+    else cut_outcomes[0]++;
+    if (trace || cut_misses != misses) begin
+      if (taken_after) taken = "after the reset";
+      else if (taken_before) taken = "before the reset";
+      else taken = "never";
+      $display("[%0d] %s: address taken %s, response before the reset %0b, ERROR %08h, CTRL %08h", cycle, what,
+               taken, answered_before, error_value, ctrl_read);
+    end
+
+    // Both ERROR bits set for the next cut
+    parse_error_seen = error_value[0];
+    chunk_error_seen = error_value[1];
+    if (error_value !== 32'h3) raise_errors({what, ", ERROR set again"});
+  endtask
+
+  // Every access kind, reset length, start cycle and master
+  task automatic test_register_cut();
+    int cases;
+    cases = 0;
+    raise_errors("ERROR set before the cuts");
+    for (int late = 0; late < 2; late++) begin
+      for (int kind = CUT_READ; kind <= CUT_STATUS; kind++) begin
+        for (int length = 1; length <= 3; length++) begin
+          for (int start = CUT_FIRST_START; start <= CUT_LAST_START; start++) begin
+            register_cut_case(kind, length, start, late);
+            cases++;
+          end
+        end
+      end
+    end
+    if (ctrl_value != CTRL_RESET) begin
+      ctrl_value = CTRL_RESET;
+      write_register(CTRL_ADDRESS, ctrl_value);
+      repeat (CTRL_LAG) @(negedge core_clk);
+    end
+    check_registers("register cuts");
+    $display("register cuts: %0d accesses, resets of 1 to 3 cycles from cycle %0d to %0d of each, %0d misses",
+             cases, CUT_FIRST_START, CUT_LAST_START, cut_misses);
+    $display("register cuts: %0d before the address handshake, %0d before the response, %0d after it, %0d accesses presented after the reset",
+             cut_outcomes[0], cut_outcomes[1], cut_outcomes[2], cut_outcomes[3]);
+    foreach (cut_outcomes[outcome]) begin
+      if (cut_outcomes[outcome] == 0) fail("register cuts: a point of the transaction never met the reset");
+    end
+    if (cut_misses > 0) fail($sformatf("%0d misses in %0d accesses cut by a register reset", cut_misses, cases));
+  endtask
+
   // Elements of every tag kind at random lengths, so that each tag length
   // meets each offset of the parse window
   function automatic snappy_chunk tag_mix_chunk(int elements);
@@ -2273,6 +2572,7 @@ module cluster_tb;
       "registers":      test_registers();
       "staging_switch": test_staging_switch();
       "reset":          test_reset();
+      "register_cut":   test_register_cut();
       "engines":        test_engines();
       "single_engine":  test_single_engine();
       "meet":           test_meet();
