@@ -89,8 +89,7 @@
       "+test=engines",
       "+test=single_engine",
       "+test=workload +cases=workload +packets=2 +gaps",
-      "+test=meet",
-      "+test=register_cut"
+      "+test=meet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2571,7 +2571,10 @@ module cluster_tb;
       "errors":         test_errors();
       "registers":      test_registers();
       "staging_switch": test_staging_switch();
-      "reset":          test_reset();
+      "reset": begin
+        test_reset();
+        test_register_cut();
+      end
       "register_cut":   test_register_cut();
       "engines":        test_engines();
       "single_engine":  test_single_engine();
