@@ -333,7 +333,7 @@ has its own file. ``make measure-handoff-sdc`` times the final database and
 SPEF of each level with the repository's SDC of each mode and with the
 resolved file of that mode and corner, and compares the setup and hold slack
 of every port and the worst slack of the level. On the layouts of runs 24 to
-28 all eight files agree with the repository's SDC within 0.01 ps. A port
+29 all eight files agree with the repository's SDC within 0.01 ps. A port
 path is credited with the clock path that its register shares with the
 reference register, so another pick of that register can move the ports'
 slack. The slow-corner file timed at the fast corner differs by up to about
@@ -348,7 +348,8 @@ and credits nothing, and on the layout of run 27 it read
 ``m_axis_tdata[424]`` 64.8 ps better with the same reference register (run
 28). The top's egress outputs are closed under the usual reading, with
 each corner's own reference register, to at least 15 ps of setup at the
-slow corner in the scripted change.
+slow corner in the scripted change, and its other steps read the port paths
+against the same registers.
 
 11 Estimates
 ============

@@ -908,17 +908,18 @@ chunk waits until then.
 ------------------------
 
 A register reset sets ``CTRL`` to 0x0000FF03 and clears the register slave. A
-transaction whose response handshake has not completed by edge 0 is dropped,
-and no response to it is given after the reset. A write changes ``CTRL`` or
-clears ``ERROR`` bits only at a handshake edge that samples ``csr_rst_n``
-high, so a dropped write has taken effect if its handshake came before edge 0
-and has not otherwise. The core logic keeps running and sees the reset value
-of ``CTRL`` from the ``core_clk`` edge after edge 2 of the register reset, so
-the staging enable and all engine enables are set. Chunks in flight keep the
-mode of their descriptors. ``ERROR``, the counters and the status registers
-keep their values. The slave accepts an access that is presented in the first
-cycle after the reset ends and answers it once the slave leaves reset, 2
-``csr_clk`` edges after the first edge that samples ``csr_rst_n`` high.
+transaction whose response handshake has not completed before edge 0 is
+dropped, and no response to it is given after the reset. A write changes
+``CTRL`` or clears ``ERROR`` bits only at a handshake edge that samples
+``csr_rst_n`` high, so a dropped write has taken effect if its handshake came
+before edge 0 and has not otherwise. The core logic keeps running and sees the
+reset value of ``CTRL`` from the ``core_clk`` edge after edge 2 of the
+register reset, so the staging enable and all engine enables are set. Chunks
+in flight keep the mode of their descriptors. ``ERROR``, the counters and the
+status registers keep their values. The slave accepts an access that is
+presented in the first cycle after the reset ends and answers it once the
+slave leaves reset, 2 ``csr_clk`` edges after the first edge that samples
+``csr_rst_n`` high.
 
 9.5 Both resets
 ---------------

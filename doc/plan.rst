@@ -207,8 +207,9 @@ engine. ``csr_rst_n`` passes 2 flops at the top. Each reset pin drives flop
 inputs only, the first stage of its pipeline and one registered copy in each
 port block of its clock, which closes that port's handshakes until the
 pipelined reset holds the logic. ``csr_rst_n`` also reaches the register
-slave's ready and response flops, which it clears at the first edge that
-samples it low. Every flop has a synchronous reset or none,
+slave's state, ready and response flops, which it clears at the first edge
+that samples it low, and the write enables of ``CTRL`` and of the ``ERROR``
+clear. Every flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset. The minimum lengths that
 follow from these depths and the effect of each reset are given in section 9
 of the interface specification.
@@ -528,8 +529,13 @@ land no worse than their stage slack less the margin. Every stage's slack
 is read against the constraints as sign-off reads them, so the slack after
 placement leaves out the setup allowances that the constraints add for the
 flow before the tree (described below). The run log's figures after
-placement were read with these allowances in the engine from run 23 on and
-at the top from run 27 on. Run 16 of the run log found 99.6%, 99.2% and
+placement were read with these allowances in the engine from run 23 to 28
+and at the top in runs 27 and 28. Read as sign-off reads the constraints,
+the engine of run 29 lands 92.4% after placement and misses the target,
+and the top lands 97.7%. In the engine the clock tree takes 35 ps at the
+median, 10 ps more than its allowance above, and the 76 endpoints that
+miss, most of them the window's output data registers, lose about 50 ps
+with the tree and 34 ps with global routing. Run 16 of the run log found 99.6%, 99.2% and
 100.0% in the engine and 99.3%, 100.0% and 98.6% at the top, after
 placement, the clock tree and global routing, with the platform's
 estimation RC, which stood about 15% high. With the per-layer RC
@@ -591,6 +597,9 @@ three.
 The scripted change on the routed database lengthens the egress ready paths
 to 8 ps of hold where their setup keeps 10 ps at the router, on the cells
 of each path and, where none is left, on cells that several of them share.
+On a cell that drives one ready path alone it may also spend setup below
+10 ps, down to the path's new hold slack, which moves a path with far more
+setup than hold to the middle of its window (run 29).
 The ready paths' window is narrow: each picosecond of hold costs 3.6 to
 4.3 ps of setup on most of their cells that were tried, and flat timing reads their hold 2.4 to
 2.8 ps worse than the top alone. With the same settings on the engine of
@@ -609,10 +618,10 @@ below their global-route slack and the margin after global routing
 missed. The scripted change loads both corners and reads the constraints
 before the parasitics, and on the layout of run 27 its register earned the
 egress outputs 68 ps of credit, against 20 ps with the register of a
-one-corner session (run 28). The change therefore reads the egress outputs
-against each corner's own register, and gives the cells that drive one
-output alone a faster flavour until each keeps 15 ps of setup at the slow
-corner.
+one-corner session (run 28). The change therefore reads every port path
+against each corner's own register (run 29), and gives the cells that drive
+one egress output alone a faster flavour until each keeps 15 ps of setup at
+the slow corner.
 
 The sign-off command's timer is of another release than the flow's. At an
 output delay it takes the reference register's clock path late and credits

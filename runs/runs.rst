@@ -80,6 +80,18 @@ engine mutants                     not recorded     mutants, control draw 12   n
 27 engine clean run                624c7c0          routed, whole sign-off run +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
 27 top clean run                   624c7c0          ECO, whole sign-off run    +8.1 ps   0 ps      +3.6 ps  not read 0       64,142 cells, 2.082 m wire
 27 engine release run              624c7c0          routed, release run        +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
+28 top mutant check again          624c7c0          mutant check alone         not run   not run   not run  not run  not run 23 of 30 caught, control 15
+                                                                                                                             of 20
+28 top release run, run 27         624c7c0          ECO, release run           +8.1 ps   0 ps      +3.6 ps  not read 0       SIGNOFF FAIL on the mutant
+                                                                                                                             row alone
+28 engine clean run                16d54fa          routed, whole sign-off run +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
+28 top clean run                   16d54fa          ECO, whole sign-off run    +8.1 ps   0 ps      +3.6 ps  not read 0       64,142 cells, 2.082 m wire
+29 top mutant check again          0e4bf5d          mutant check alone         not run   not run   not run  not run  not run 23 of 30 caught, control 15
+                                                                                                                             of 20
+29 first build, top timing         d1aff12          ECO, timing runs           +13.1 ps  not run   +1.9 ps  not read not run flat hold -0.8 ps, mended
+                                                                                                                             by 01e0c00
+29 engine clean run                b8e6998          routed, whole sign-off run +55.0 ps  0 ps      +9.9 ps  not read 0       92,107 cells, 53.05%
+29 top clean run                   b8e6998          ECO, whole sign-off run    +4.6 ps   0 ps      +3.4 ps  not read 0       63,850 cells, 2.061 m wire
 ================================== ================ ========================== ========= ========= ======== ======== ======= ===========================
 
 The timing figures of runs 01 to 04 are estimates. Synthesis gives its own estimate
@@ -150,4 +162,10 @@ Run 28, Timers and Egress        the mutant check again, the top's release verdi
                                  layout, the port paths in three kinds of session and two
                                  timers, the egress output step of the scripted change
                                  (16d54fa), bench seeds (27114a2), the clean run of 16d54fa
+Run 29, Register Resets, Margins register resets that cut a transaction and the mended
+                                 register slave (0e4bf5d), the register cut sweep (0245848,
+                                 b8e6998), router checks that fail a stage (c36b71d), the
+                                 placement margin read as sign-off reads the constraints
+                                 (d1aff12), port paths against each corner's own register in
+                                 the scripted change (01e0c00), the clean run of b8e6998
 ================================ ==============================================================
