@@ -21,17 +21,18 @@ AXI4-Lite, clocks, resets and scan at the south middle. Routing is left out. Dra
 
 **The design is not signed off.** Both levels were rebuilt from one clean clone of
 commit b8e6998 by `make signoff SIGNOFF_OPTIONS=--record` in 2 hours 14 minutes (run 29 of the
-run log in `runs/`), and `make signoff` ended with status 2, because one of the project's own scripts failed. The engine's whole run
+run log in `runs/`), and `make signoff` ended with status 2, because the engine's
+placement margin, one of the project's own scripts, failed. The engine's whole run
 says SIGNOFF PASS: setup +55.0 ps, hold +9.9 ps, DRC and LVS clean, IR drop 0.26%.
 The top's whole run says SIGNOFF OPEN: 27 checks pass (setup +4.6 ps, hold +3.4 ps, DRC
 and LVS clean, IR drop 0.62%, the engine views and the level check included), and its
 all-modules mutant draw catches 23 of 30 against a bar of 26. The sign-off command
 does not try to prove survivors equivalent at this size. The project's own proofs
 (`make mutant-proofs`) show that three of the survivors change no output, which would
-make the draw 23 of 27 (85.2%, bar 85%). That row is open with a `tool:` reason. One
-of the project's own targets is missed: read against the constraints as sign-off
-reads them, the engine's stage margin after placement lands 92.4% of its 1,000 worst
-endpoints within 70 ps, against 95%. Both open items, with their causes, stand in
+make the draw 23 of 27 (85.2%, bar 85%). That row is open with a `tool:` reason. Read
+against the constraints as sign-off reads them, the engine's stage margin after
+placement lands 92.4% of its 1,000 worst endpoints within 70 ps, against 95%, and
+that target is missed. Both open items, with their causes, stand in
 `signoff/pending`, and the section on open items below lists them with the
 weaknesses, first among them the top's ready paths, which meet setup and hold with
 a few picoseconds to spare.
