@@ -1,5 +1,6 @@
 // ---------------------------------------------------------------------------
-// cluster_xcheck_tb.sv    Known cluster control outputs after reset
+// cluster_xcheck_tb.sv    Known cluster control outputs after reset, and
+//                         scan outputs low in the RTL
 // ---------------------------------------------------------------------------
 
 module cluster_xcheck_tb;
@@ -116,6 +117,14 @@ module cluster_xcheck_tb;
     $fatal(1, "%s", message);
   endtask
 
+  // The RTL drives every scan_out bit low, the top's 4 and each engine's 8
+  // (Cluster Interface Specification, section 2; Cluster Integration Notes,
+  // section 8): checked in every cycle from the first, in reset too, so
+  // that an undriven bit fails as Z
+  always @(negedge core_clk) begin
+    if (scan_out !== '0) fail($sformatf("scan_out not low in the RTL: %b", scan_out));
+  end
+
   // Control outputs known in every cycle once both reset pins have risen
   always @(negedge core_clk) begin
     if (checking) begin
@@ -180,7 +189,7 @@ module cluster_xcheck_tb;
       if (cycle > 3000) fail("packet or register read did not complete");
     end
     repeat (50) @(negedge core_clk);
-    $display("cluster_xcheck: control outputs known for %0d cycles after reset", cycle - reset_cycles);
+    $display("cluster_xcheck: control outputs known for %0d cycles after reset, scan_out low for %0d cycles", cycle - reset_cycles, cycle);
     $display("BENCH PASS");
     $finish;
   end

@@ -1,5 +1,6 @@
 // ---------------------------------------------------------------------------
-// engine_xcheck_tb.sv    Known engine control outputs after reset
+// engine_xcheck_tb.sv    Known engine control outputs after reset, and
+//                        scan outputs low in the RTL
 // ---------------------------------------------------------------------------
 
 module engine_xcheck_tb;
@@ -80,6 +81,13 @@ module engine_xcheck_tb;
     $fatal(1, "%s", message);
   endtask
 
+  // The RTL drives every scan_out bit low (Cluster Interface Specification,
+  // section 7.1): checked in every cycle from the first, in reset too, so
+  // that an undriven bit fails as Z
+  always @(negedge core_clk) begin
+    if (scan_out !== '0) fail($sformatf("scan_out not low in the RTL: %b", scan_out));
+  end
+
   // Control outputs known in every cycle once the reset pin has risen
   always @(negedge core_clk) begin
     if (checking) begin
@@ -135,7 +143,7 @@ module engine_xcheck_tb;
       if (cycle > 2000) fail("chunk did not complete");
     end
     repeat (50) @(negedge core_clk);
-    $display("engine_xcheck: control outputs known for %0d cycles after reset", cycle - reset_cycles);
+    $display("engine_xcheck: control outputs known for %0d cycles after reset, scan_out low for %0d cycles", cycle - reset_cycles, cycle);
     $display("BENCH PASS");
     $finish;
   end
