@@ -66,7 +66,7 @@ SRAM view, so those figures are estimates.
 | engine size (planned 28,000 instances) | corrected at first synthesis | 61,272 cells synthesized, 92,107 in the final layout, fill, decap and taps aside | b8e6998, run 29 |
 | top size (planned 16,000 instances) | corrected at first synthesis | 43,315 cells synthesized, 63,850 in the final layout | b8e6998, run 29 |
 | scan chains | 8 per engine, 4 at the top | 8 of 2,262 to 2,263 flops; 4 of 3,065 to 3,066; all 68 chains shift | b8e6998, run 29 (`make scan-shift`) |
-| four-state reset checks | no unknown control output after reset | pass at both levels | b8e6998, run 29 (`make xcheck-engine xcheck-cluster`) |
+| four-state reset checks | no unknown control output after reset; every `scan_out` bit low in the RTL | pass at both levels (control outputs b8e6998, run 29; `scan_out` checked in every cycle from the first since 5db4c46, and seen to fail at both levels with the engine's tie of `scan_out` removed) | 5db4c46 (`make xcheck-engine xcheck-cluster`) |
 | RTL line and branch coverage | 90% each | engine 99.8% and 98.9%, top 99.6% and 99.1% | b8e6998, run 29 |
 | mutants | 26 of 30, and 14 of 20 in control | engine 28 of 30 and 15 of 20; top 23 of 30 and 15 of 20, 23 of 27 with the three proved survivors replaced | b8e6998, run 29 (`make mutant-proofs` in CI) |
 | equivalence, engine placed netlist against the RTL | proved | proved | every CI run, `make equiv` |
