@@ -100,7 +100,7 @@ Open:
 - the top's all-modules mutant draw, 23 of 30 against 26. Survivors 0, 3 and 15 are
   proved equivalent by `make mutant-proofs`, which the sign-off command cannot do at
   this size (a `tool:` row, tried again with the command's version 1.6d in runs 24
-  and 26 to 29).
+  and 26 to 29, and alone at 5af3fab, with the same 23 of 30 and the same survivors).
   Survivor 10 was proved only under an input rule. Survivor 25 changes a byte past the
   payload end, which 13,164 probe packets never showed at the ports (run 23). Two
   survivors (4 and 13) left every output and cycle count unchanged in three probe sets
